@@ -51,5 +51,5 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(SALTPAN_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SALTPAN_FLOW_DIR)/onto_rows.tcl
 export PLACE_DENSITY = 0.50
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

@@ -2,33 +2,6 @@ source $::env(SALTPAN_FLOW_DIR)/report_stage.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest ungated register.
-foreach pin $::saltpan_sram_clocks {
-  set box [[$pin getInst] getBBox]
-  lassign [$pin getAvgXY] found x y
-  if {!$found} {
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set nearest ""
-  set best 0
-  foreach name $::saltpan_ungated {
-    set register [$block findInst $name]
-    set register_box [$register getBBox]
-    set distance [expr {abs(([$register_box xMin] + [$register_box xMax]) / 2 - $x) \
-      + abs(([$register_box yMin] + [$register_box yMax]) / 2 - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $register
-      set best $distance
-    }
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  $pin connect $leaf
-  utl::info FLW 954 [format "%s/clk on %s, beside %s (%.1f um)" [[$pin getInst] getName] [$leaf getName] \
-    [$nearest getName] [expr {$best / $dbu}]]
-}
-
 # FIFTH BRANCH BALANCE
 # The tree builder balances no gated branch against another. Each clock gate
 # with its tree, and the ungated registers with theirs, is therefore a group
@@ -148,6 +121,64 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 utl::info FLW 957 [format "fifth branch: %d delay buffers added" $added]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net of an ungated register near it: the
+# one with the earliest clock at the slow corner among those within 40 um,
+# or the nearest if none is that close. The SRAM inputs need 50 ps of hold,
+# and a late SRAM clock would need hold buffers on every input.
+set radius [expr {40.0 * $dbu}]
+estimate_parasitics -placement
+set ungated_time [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set name [[sta::sta_to_db_inst [$pin instance]] getName]
+  dict set ungated_time $name [expr {[dict get $corners slow] * 1e12}]
+}
+foreach pin $::saltpan_sram_clocks {
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set nearest ""
+  set best 0
+  set earliest ""
+  set earliest_time 0
+  foreach name $::saltpan_ungated {
+    set register [$block findInst $name]
+    if {[$register findITerm CLK] eq "NULL" || ![dict exists $ungated_time $name]} {
+      continue
+    }
+    set register_box [$register getBBox]
+    set distance [expr {abs(([$register_box xMin] + [$register_box xMax]) / 2 - $x) \
+      + abs(([$register_box yMin] + [$register_box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $register
+      set best $distance
+    }
+    set time [dict get $ungated_time $name]
+    if {$distance <= $radius && ($earliest eq "" || $time < $earliest_time)} {
+      set earliest $register
+      set earliest_time $time
+      set earliest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 959 "no ungated register with a clock arrival for [[$pin getInst] getName]"
+  }
+  set chosen $nearest
+  set chosen_distance $best
+  if {$earliest ne ""} {
+    set chosen $earliest
+    set chosen_distance $earliest_distance
+  }
+  set leaf [[$chosen findITerm CLK] getNet]
+  $pin connect $leaf
+  utl::info FLW 954 [format "%s/clk on %s, beside %s (%.1f um, %.1f ps at slow)" [[$pin getInst] getName] \
+    [$leaf getName] [$chosen getName] [expr {$chosen_distance / $dbu}] \
+    [dict get $ungated_time [$chosen getName]]]
+}
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1

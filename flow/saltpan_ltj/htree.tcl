@@ -98,12 +98,15 @@ set net [tree_buffer htree_root $tree_master [expr {$centre_x - $width / 2}] $co
 set net [tree_buffer htree_trunk $tree_master [expr {$centre_x - $width / 2}] [expr {($core_bottom + $crossing) / 2}] $net]
 set crossing_net [tree_buffer htree_crossing $tree_master [expr {$centre_x - $width / 2}] $crossing $net]
 
-# CROSSBAR, BARS AND STUBS
+# CROSSBAR, BARS, STUBS AND PIN BUFFERS
 # The crossbar on M6 reaches the bar heads 12 um either side of the centre
-# line. Each bar head drives its bar on M7 north and south to the
-# partitions' clk pins, which sit at their mid-height, and the tap buffer at
-# the bar end drives the stub on M6. The bars pass 2 um outside the keep-out,
-# and every buffer of the east side mirrors one of the west side.
+# line. Each bar head drives its bar on M7 north and south to the height of
+# the partitions' clk pins, which sit at their mid-height. The tap buffer at
+# the bar end drives the stub on M6 to a buffer beside the partition's clk
+# pin. The stub then drives no register, so the router's clock layer range
+# (M6 and M7) holds it: a net that reaches a partition's clk pin counts as a
+# register's. The bars pass 2 um outside the keep-out, and every buffer of
+# the east side mirrors one of the west side.
 set bar_offset 12.0
 foreach {side sign} {west -1 east 1} {
   set bar_x [expr {$centre_x + $sign * $bar_offset}]
@@ -113,8 +116,14 @@ foreach {side sign} {west -1 east 1} {
     set number [dict get {west,north 0 east,north 1 east,south 2 west,south 3} $side,$half]
     set tap [dict get $taps $number]
     lassign [$tap getAvgXY] found pin_x pin_y
-    set tap_net [tree_buffer htree_tap$number $tree_master $cell_x [expr {$pin_y / double($dbu)}] $bar_net]
-    $tap connect $tap_net
+    set pin_x [expr {$pin_x / double($dbu)}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+    set tap_net [tree_buffer htree_tap$number $tree_master $cell_x $pin_y $bar_net]
+    # 1.5 um from the partition edge: past the macro halo of the rows, with
+    # room for the detailed placer's padding at the row end
+    set buffer_x [expr {$sign < 0 ? $pin_x + 1.5 : $pin_x - 1.5 - $width}]
+    set pin_net [tree_buffer htree_pin$number $tree_master $buffer_x $pin_y $tap_net]
+    $tap connect $pin_net
   }
 }
 

@@ -17,12 +17,17 @@ proc ::saltpan_engine_insertion {corner} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
-# Names of the registers below the ungated chain of the fifth branch, found
-# by following its buffers down to the clock pins
+# Names of the ungated sinks of the top's clk tree: everything below the
+# fifth branch's buffer that is reached through buffers and inverters alone,
+# other than a clock gate
 proc ::saltpan_find_ungated {} {
   set block [ord::get_db_block]
   set ::saltpan_ungated {}
-  set nets [list [$block findNet htree_ungated_1]]
+  set start [$block findNet htree_fifth_1]
+  if {$start eq "NULL"} {
+    utl::error FLW 960 "no net htree_fifth_1: the fifth branch is missing"
+  }
+  set nets [list $start]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -31,13 +36,14 @@ proc ::saltpan_find_ungated {} {
         continue
       }
       set inst [$pin getInst]
-      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
         }
-      } else {
+      } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
         lappend ::saltpan_ungated [$inst getName]
       }
     }

@@ -113,6 +113,66 @@ proc serpentine {instances} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# The clock gate whose output clocks a register's clock pin, through
+# buffers, or "ungated"
+proc clock_gate {pin} {
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ungated
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|CKINV|INV)} $master]} {
+      return ungated
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ungated
+}
+
+# Registers gate group by gate group: the groups in serpentine order of their
+# centres, each group's registers in serpentine order. Registers behind one
+# gate share a branch of the clock tree, so that a link inside a group sees
+# little skew and needs few hold buffers in shift; links between groups,
+# where the trees can be tens of picoseconds apart, are then few.
+proc by_gate {instances} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band_height [expr {10 * $dbu}]
+  set groups [dict create]
+  foreach inst $instances {
+    dict lappend groups [clock_gate [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set band [expr {$y / $band_height}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $gate]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered {*}[serpentine [dict get $groups [lindex $entry 2]]]
+  }
+  utl::info FLW 933 "scan: [llength $instances] registers in [dict size $groups] clock gate groups"
+  return $ordered
+}
+
 # ENGINES
 set engines [dict create]
 foreach inst [$block getInsts] {
@@ -138,7 +198,7 @@ foreach inst [$block getInsts] {
   }
 }
 set chains 8
-set core_flops [serpentine $core_flops]
+set core_flops [by_gate $core_flops]
 set control_flops [serpentine $control_flops]
 set core_share [expr {([llength $core_flops] + $chains - 1) / $chains}]
 set control_share [expr {([llength $control_flops] + $chains - 1) / $chains}]
