@@ -388,5 +388,17 @@ Each engine has four chains (``scan_in[3:0]`` to ``scan_out[3:0]``). The top
 has eight (``scan_in[7:0]`` to ``scan_out[7:0]``): top chain ``c`` runs
 through chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1`` of engine ``c / 2`` in
 series, then through a segment of the top's own flip-flops. Chains are
-stitched by placement after global placement. ASAP7's scan flop has only an
-inverted output, so a chain may invert between its ends.
+stitched by placement after global placement. The top's segments take its
+flip-flops clock gate group by clock gate group, each group in order of
+location, so that few links join registers on different branches of the
+clock tree. ASAP7's scan flop has only an inverted output, so a chain may
+invert between its ends.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of the commit that declares it in the
+README: the first full pass took both levels to GDS and through sign-off
+without calling for an RTL change. After the freeze an RTL change needs a
+reason from a report, a review finding or a failing test, named in its
+commit message.

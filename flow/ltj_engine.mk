@@ -72,8 +72,26 @@ ENGINE_HASH_final = { openroad -version; klayout -v; \
   cat $(ENGINE_BUILD)/route.done; \
   sed -n '/^\# FINISHING$$/,$$p' $(ENGINE_ROUTE_CONFIG); } | sha256sum
 ENGINE_RUN_final = $(ENGINE_ORFS_ROUTE) do-finish do-gds && \
-  cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_RESULTS)/6_final.gds $(ENGINE_BUILD)/ && \
-  ln -sf 6_final.odb $(ENGINE_BUILD)/final.odb && ln -sf 6_final.gds $(ENGINE_BUILD)/final.gds
+  for kind in odb gds spef v sdc; do cp $(ENGINE_RESULTS)/6_final.$$kind $(ENGINE_BUILD)/6_final.$$kind || exit 1; \
+    ln -sf 6_final.$$kind $(ENGINE_BUILD)/final.$$kind; done
+
+# ECO
+# Judged on the base run's routed parasitics, made on its global-routed
+# database, and routed again by the flow's own steps as a variant of its
+# own, whose results then stand as the partition's final files.
+ENGINE_ECO = $(ENGINE_BUILD)/results/asap7/ltj_engine/eco
+ENGINE_ORFS_ECO = $(subst $(abspath $(ENGINE_ROUTE_CONFIG)),$(abspath flow/ltj_engine/eco.mk),$(ENGINE_ORFS_ROUTE)) \
+  FLOW_VARIANT=eco
+ENGINE_HASH_eco = { openroad -version; klayout -v; \
+  cat $(ENGINE_BUILD)/final.done flow/ltj_engine/eco.tcl flow/ltj_engine/eco.mk; } | sha256sum
+ENGINE_RUN_eco = rm -rf $(ENGINE_ECO) && mkdir -p $(ENGINE_ECO) && \
+  cp $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_ECO)/eco_in.odb && \
+  cp $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_ECO)/eco_in.sdc && \
+  ECO_SPEF=$(abspath $(ENGINE_RESULTS)/6_final.spef) $(ENGINE_ORFS_ECO) run \
+    RUN_SCRIPT=$(abspath flow/ltj_engine/eco.tcl) && \
+  $(ENGINE_ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+  for kind in odb gds spef v sdc; do cp $(ENGINE_ECO)/6_final.$$kind $(ENGINE_BUILD)/6_final.$$kind || exit 1; \
+    ln -sf 6_final.$$kind $(ENGINE_BUILD)/final.$$kind; done
 
 # Runs stage $(1) when its hash differs from the stored one
 define engine_stage
@@ -90,7 +108,7 @@ define engine_stage
 	fi
 endef
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-clean
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-clean
 
 engine-synth:
 	$(call engine_stage,synth)
@@ -112,6 +130,9 @@ engine-route: engine-grt
 
 engine-final: engine-route
 	$(call engine_stage,final)
+
+engine-eco: engine-final
+	$(call engine_stage,eco)
 
 engine-clean:
 	rm -rf $(ENGINE_BUILD)/*

@@ -70,7 +70,7 @@ scan-flush-selftest: flat-netlists
 FLAT_CORNER ?= slow
 FLAT_RC_CORNER = $(if $(filter fast,$(FLAT_CORNER)),FF,SS)
 FLAT_LIBERTY = $(call FLAT_CELL_LIBS,$(FLAT_RC_CORNER)) $(FLAT_SRAM_LIBS)
-FLAT_ENGINE_SPEF ?= $(if $(wildcard build/ltj_engine/final.odb),build/ltj_engine/results/asap7/ltj_engine/base/6_final.spef)
+FLAT_ENGINE_SPEF ?= $(if $(wildcard build/ltj_engine/final.odb),build/ltj_engine/final.spef)
 FLAT_TOP_SPEF ?= $(if $(wildcard build/saltpan_ltj/results/6_final.odb),build/saltpan_ltj/results/6_final.spef)
 FLAT_CLOCK_TREE ?= $(if $(wildcard build/saltpan_ltj/results/6_final.odb),1,0)
 FLAT_TIMING = $(FLAT_BUILD)/timing/$(FLAT_CORNER)

@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # Views of the partition, written here by top-engine-views or top-budget-views
 ENGINE_BUILD ?= $(TOP_ROOT)/build/ltj_engine
 # The routed partition, with its extracted SPEF, once it exists; else the placed one.
-ENGINE_FINAL_SPEF = $(ENGINE_BUILD)/results/asap7/ltj_engine/base/6_final.spef
+ENGINE_FINAL_SPEF = $(ENGINE_BUILD)/final.spef
 ENGINE_ODB ?= $(if $(wildcard $(ENGINE_BUILD)/final.odb),$(ENGINE_BUILD)/final.odb,$(ENGINE_BUILD)/results/asap7/ltj_engine/base/3_place.odb)
 ENGINE_SPEF ?= $(if $(wildcard $(ENGINE_BUILD)/final.odb),$(ENGINE_FINAL_SPEF))
 ENGINE_SDC ?= $(TOP_ROOT)/constraints/ltj_engine.func.sdc

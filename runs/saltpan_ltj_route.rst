@@ -1,5 +1,12 @@
-saltpan_ltj: clock tree and global route
-========================================
+saltpan_ltj: clock tree, routing and GDS
+=========================================
+
+The first part of this record (top 6) took the top through the clock tree
+and global routing on the first routed partition's views. The second part
+(top 7 and top 8) is the pass to GDS on the second routed partition.
+
+Top 6: clock tree and global route
+==================================
 
 The placed top (``make top-place``, on the views written from the routed
 partition with its extracted parasitics and propagated clock) was taken
@@ -187,3 +194,124 @@ Failed and not checked
   missing, and the tap report on extracted parasitics (``make
   top-htree-report``) has not been made.
 - No sign-off check was run on these databases.
+
+Top 7 and top 8: second pass
+============================
+
+The partition was routed a second time (engine 7, :doc:`ltj_engine_eco`)
+and its views written again from its extracted SPEF, one corner a session.
+Their clock tree path of ``clk`` is 164.2 to 244.4 ps at slow (162.7 to
+228.9 ps before). The top was synthesised and placed again on them.
+
+Stock tree below the fifth branch (tried, taken back)
+-----------------------------------------------------
+
+A trial in a scratch build let the stock tree builder, with
+``-balance_levels``, build the whole tree of the top's own sinks from the
+clk port, and hung it from the fifth branch afterwards, so that the gated
+branches would be balanced against each other. It was worse: the top's
+leaves spread from 501.9 to 632.2 ps at slow (130 ps), later than the
+scripted fifth branch, and the balance against the partitions needed 44
+delay buffers at the taps and oscillated. The scripted fifth branch was
+kept.
+
+Changes of top 7
+----------------
+
+- A buffer beside each partition's ``clk`` pin (``htree_pin0`` to
+  ``htree_pin3``), 1.5 um from the partition edge. The stub from the tap
+  then drives no register, and global routing put all four stubs on M6
+  (``reports/htree_layers_grt.txt``: ``htree_tap0 M6 35`` and so on); the
+  west bar no longer leaves M7 for M5. The first run stopped in detailed
+  placement (``DPL-0011`` padding) with the pin buffers against the
+  partition edge.
+- Each SRAM clock pin joins the leaf of the earliest ungated register within
+  40 um, not of the nearest. The staging SRAMs landed at 382.7 and 384.3 ps
+  (slow); the result queue SRAMs found no ungated leaf earlier than 443.5 ps
+  within reach.
+
+Top 7 reached global routing with 48,989 cells, 18,095 of them tree and
+hold cells, and the same skew as top 6. A count of the hold buffers of its
+clock tree stage by the endpoint they serve::
+
+    hold buffers 14934
+    flop/SI 11970
+    logic 3004
+    flop/D 741
+    macro:fakeram_256x128/wd_in 525
+
+Four in five served scan links. The chains were stitched by location
+across the whole spine, so most links joined registers behind different
+clock gates, whose trees end tens of picoseconds apart.
+
+Changes of top 8
+----------------
+
+- ``scan_stitch.tcl`` orders the top's flip-flops clock gate group by clock
+  gate group (73 groups), the groups by the serpentine order of their
+  centres and each group in serpentine order, before cutting the eight
+  segments.
+- ``HOLD_SLACK_MARGIN`` is 10 ps, as in the partition, where 10 ps left
+  +6.6 ps at sign-off; it was 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - top 7
+     - top 8
+   * - cells
+     - 48,989
+     - 37,165
+   * - tree and hold cells
+     - 18,095
+     - 6,270
+   * - cell area
+     - 6,382 um2
+     - 5,519 um2
+   * - hold endpoints before repair at the tree stage
+     - 7,712
+     - 1,108
+   * - setup WNS at slow
+     - -1.4 ps
+     - -1.7 ps (one endpoint)
+   * - hold WNS at fast (flow, both corners loaded)
+     - -52.9 ps
+     - -17.6 ps (10 endpoints)
+   * - tap spread at slow / fast
+     - 0.6 / 0.6 ps (tree stage)
+     - 3.8 / 3.3 ps
+   * - skew across both levels, slow / fast (tree stage)
+     - 156.1 / 76.4 ps
+     - 156.4 / 94.1 ps
+   * - overflow
+     - none
+     - none
+
+The hold endpoints left in the flow are ``clk`` to ``ctrl_clk`` paths into
+``u_csr``, which the flow reads with the slow corner's latency up to the
+divider gate. Skew across both levels is still set by the late
+landing-entry gate trees of the merger (up to 515 ps at slow) against the
+partition's earliest leaves (358.6 ps).
+
+Top 8 detailed route (stopped) and top 9
+----------------------------------------
+
+Top 8's detailed route on 8 threads went from 12,030 violations after the
+first iteration to 1,534, 815, 153, and then stayed between 123 and 131 from
+the tenth to the fifteenth iteration. The report of iteration 10 placed 97
+of its 138 markers at the west edge and 41 at the east edge, all at the
+channel's height, between the AXI4 read and stream pins::
+
+    violation type: Metal Spacing
+        srcs: net:m_axi_rdata[52] net:m_axi_rdata[50]
+        bbox = (0.0920, 195.9120) - (0.1790, 195.9320) on Layer M4
+
+The pins sat on every second track of M4 and M6, and each drops a via to
+the vertical layer beside it within a few tenths of a micron of the die
+edge (end-of-line keep-out 51, metal spacing 44, short 22, cut spacing 17).
+The run was stopped. ``pins.tcl`` now puts them on every fourth M4 track
+and every third M6 track, and top 9 ran again from the floorplan with
+``make top-final NUM_CORES=6``. At global route it read setup +1.9 ps at
+slow, hold +4.7 ps at fast, no violating endpoint, 36,950 cells (5,979
+tree and hold cells) and no overflow.

@@ -2,8 +2,8 @@ source $::env(SALTPAN_FLOW_DIR)/plan.tcl
 
 set pin_depth 0.24
 
-# Every second track of a layer between low and high, as {position layer}.
-proc track_slots {layer low high} {
+# Every step-th track of a layer between low and high, as {position layer}.
+proc track_slots {layer low high {step 2}} {
   set tech [ord::get_db_tech]
   set dbu [$tech getDbUnitsPerMicron]
   set grid [[ord::get_db_block] findTrackGrid [$tech findLayer $layer]]
@@ -13,8 +13,8 @@ proc track_slots {layer low high} {
     set tracks [$grid getGridX]
   }
   set slots {}
-  foreach {track skipped} $tracks {
-    set position [expr {$track / double($dbu)}]
+  for {set index 0} {$index < [llength $tracks]} {incr index $step} {
+    set position [expr {[lindex $tracks $index] / double($dbu)}]
     if {$position >= $low && $position <= $high} {
       lappend slots [list $position $layer]
     }
@@ -53,9 +53,13 @@ set south_pins [lsearch -all -inline -not -regexp $ports {^m_axis?_|^clk$}]
 # AXI4 READ AND STREAM PINS
 # M4 pins stay inside the channel, where M4 is free of the partitions. M6
 # pins fill out the window around it, since M6 runs over the partitions.
+# Pins on every second track left 123 spacing, end-of-line and cut spacing
+# violations at the pins that detailed routing did not clear: each pin drops
+# a via to the vertical layer beside it. They sit on every fourth M4 track
+# and every third M6 track.
 set channel_centre [expr {($channel_bottom + $channel_top) / 2}]
-set m4_slots [track_slots M4 [expr {$channel_bottom + 0.5}] [expr {$channel_top - 0.5}]]
-set m6_slots [track_slots M6 $core_bottom $core_top]
+set m4_slots [track_slots M4 [expr {$channel_bottom + 0.5}] [expr {$channel_top - 0.5}] 4]
+set m6_slots [track_slots M6 $core_bottom $core_top 3]
 foreach {edge pins} [list west $read_pins east $stream_pins] {
   set m4_count [expr {min([llength $pins], [llength $m4_slots])}]
   set m6_count [expr {[llength $pins] - $m4_count}]

@@ -1,0 +1,13 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+
+# ECO OF THE PARTITION (eco.tcl)
+# Clock pins over ECO_CLOCK_SLEW_PS at the slow corner get a buffer of their
+# own: the clock slew limit is 60 ps at the typical corner, and on the
+# second routed run the pins over 70 ps at the slow corner were exactly the
+# three on the leaf that broke it. Signal slew is repaired 3% under the
+# limit and hold to 6 ps, the margin that flat timing is known to take
+# inside a partition.
+export ECO_CLOCK_SLEW_PS = 70
+export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
+export ECO_SLEW_MARGIN = 3
+export ECO_HOLD_MARGIN_PS = 6
