@@ -23,7 +23,11 @@ proc ::saltpan_engine_insertion {corner} {
 proc ::saltpan_find_ungated {} {
   set block [ord::get_db_block]
   set ::saltpan_ungated {}
+  # The net keeps the buffer's name until the final stage renames it.
   set start [$block findNet htree_fifth_1]
+  if {$start eq "NULL"} {
+    set start [$block findNet htree_fifth_1_net]
+  }
   if {$start eq "NULL"} {
     utl::error FLW 960 "no net htree_fifth_1: the fifth branch is missing"
   }

@@ -85,6 +85,13 @@ module ltj_engine #(
 
   assign rst = !rst_n_q;
 
+  // The assertions hold from the first reset on: the partition may power up
+  // in any state, and its reset reaches it through the top some cycles
+  // later. reset_seen drives no logic, so synthesis removes it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tw_valid_q <= 1'b0;
@@ -499,19 +506,19 @@ module ltj_engine #(
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context_check
     // At most one operation of a context in flight
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       !issued(issue_valid, issue_ctx, 4'(c))
       || (!$past(issued(issue_valid, issue_ctx, 4'(c)), 1) && !$past(issued(issue_valid, issue_ctx, 4'(c)), 2)
           && !$past(issued(issue_valid, issue_ctx, 4'(c)), 3)));
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       $onehot0({issue_valid[0] & issue_ctx[0][c], issue_valid[1] & issue_ctx[1][c],
                 issue_valid[2] & issue_ctx[2][c], issue_valid[3] & issue_ctx[3][c]}));
 
     for (genvar l = 0; l < 4; l++) begin : g_from
       for (genvar m = 0; m < 4; m++) begin : g_to
         // A stage-3 request that its lane grants issues four cycles after the previous operation.
-        assert property (@(posedge clk) disable iff (rst || flush)
+        assert property (@(posedge clk) disable iff (rst || !reset_seen || flush)
           !($past(next_valid[l] && next_lane[l][m] && next_ctx[l][c]) && issue_valid[m] && issue_ctx[m][c])
           || $past(issue_valid[l] && issue_ctx[l][c], 4));
       end

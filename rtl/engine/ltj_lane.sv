@@ -72,6 +72,13 @@ module ltj_lane #(
   output logic [CONTEXTS-1:0]           child_empty
 );
 
+  // The assertions hold from the first reset on: the partition may power up
+  // in any state, and its reset reaches it through the top some cycles
+  // later. reset_seen drives no logic, so synthesis removes it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   localparam logic [1:0] KIND_OPEN = 2'd0;
   localparam logic [1:0] KIND_EXAMINE = 2'd1;
   localparam logic [1:0] KIND_FIRST = 2'd2;
@@ -724,7 +731,7 @@ module ltj_lane #(
     assign child_empty[c] = cursor_child_empty[c];
 
     // One writer per context and cycle
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !reset_seen)
       $onehot0({event_hit, restore_hit, open_hit}));
   end
 
@@ -737,14 +744,14 @@ module ltj_lane #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(bank_read[0] && bank_write[0]) && !(bank_read[1] && bank_write[1]));
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     $onehot0(grant));
 
   // The arbiter never idles while a context has a probe ready
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (request == '0) || (grant != '0));
 
 endmodule

@@ -18,6 +18,13 @@ module ltj_result (
   output logic         held
 );
 
+  // The assertions hold from the first reset on: the partition may power up
+  // in any state, and its reset reaches it through the top some cycles
+  // later. reset_seen drives no logic, so synthesis removes it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   localparam int DEPTH = 2;
 
   logic [127:0] entry [DEPTH];
@@ -91,7 +98,7 @@ module ltj_result (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(emit_valid && (count == 2'd2) && !send_tuple));
 
 endmodule

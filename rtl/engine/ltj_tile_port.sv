@@ -49,6 +49,13 @@ module ltj_tile_port (
   output logic          busy
 );
 
+  // The assertions hold from the first reset on: the partition may power up
+  // in any state, and its reset reaches it through the top some cycles
+  // later. reset_seen drives no logic, so synthesis removes it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   localparam logic [1:0] SET_IDLE = 2'd0;
   localparam logic [1:0] SET_PENDING = 2'd1;
   localparam logic [1:0] SET_RESIDENT = 2'd2;
@@ -191,7 +198,7 @@ module ltj_tile_port (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !tw_accept || outstanding);
 
 endmodule

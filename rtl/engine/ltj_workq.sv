@@ -46,6 +46,13 @@ module ltj_workq (
   output logic          queued
 );
 
+  // The assertions hold from the first reset on: the partition may power up
+  // in any state, and its reset reaches it through the top some cycles
+  // later. reset_seen drives no logic, so synthesis removes it.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
   localparam int DEPTH = 16;
 
   logic [8:0] split_size;
@@ -373,7 +380,7 @@ module ltj_workq (
   assign ring_in_ready = run && !flush && any_free && (set_idle != 2'b00)
                          && ((5'd16 - used - {4'd0, ring_in_valid}) >= 5'd8);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !enqueue || (used != 5'd16));
 
 endmodule
