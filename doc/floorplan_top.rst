@@ -183,11 +183,13 @@ Pins
      - M5
      - nearest the centre line, inside the centre column
 
-The fabric pins sit on every second track. M4 pins stay inside the channel,
-because M4 in front of a partition is only 2.16 um wide before the
+The AXI4 read and stream pins sit on every fourth M4 track and every
+third M6 track: on every second track, detailed routing left spacing,
+end-of-line and cut spacing violations between neighbouring pins, where
+each drops a via to the vertical layer beside it. M4 pins stay inside the
+channel, because M4 in front of a partition is only 2.16 um wide before the
 partition's obstruction. The remaining pins go on M6, which runs over the
-partitions. The AXI4 read pins fill the channel's 93 M4 slots and then M6
-slots over about 30 um centred on the channel. ``clk`` enters on M7 exactly
+partitions, in a window centred on the channel. ``clk`` enters on M7 exactly
 where the clock trunk starts. The south pins take the M5 slots nearest the
 centre line, about 12.5 um either side.
 

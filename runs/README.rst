@@ -70,6 +70,26 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 7,161
      - :doc:`ltj_engine_signoff`
+   * - engine 7
+     - ``ltj_engine``, 8 contexts
+     - GDS and sign-off (second route)
+     - +61.8 (signoff)
+     - 0
+     - +6.6 ps at FF (signoff)
+     - none
+     - 0 router violations, DRC pass
+     - 7,173
+     - :doc:`ltj_engine_eco`
+   * - engine 7 ECO
+     - ``ltj_engine``, 8 contexts
+     - GDS and SIGNOFF PASS (ECO on engine 7's global route)
+     - +58.6 (signoff)
+     - 0
+     - +5.8 ps at FF (signoff)
+     - none
+     - 0 router violations, DRC pass
+     - 7,174
+     - :doc:`ltj_engine_eco`
    * - top 3
      - ``saltpan_ltj``, old RTL
      - placement
@@ -100,6 +120,36 @@ signoff come from ``signoff run`` with extracted parasitics.
      -
      - 4,923
      - this table
+   * - top 7
+     - ``saltpan_ltj``, engine 7's views
+     - global route
+     - -1.4
+     - -1.4
+     - -52.9 ps at FF (flow)
+     - none
+     -
+     - 6,382
+     - :doc:`saltpan_ltj_route`
+   * - top 8
+     - ``saltpan_ltj``, scan by gate group
+     - detailed route (stopped at 123 violations)
+     - -1.7 (global route)
+     - -1.7
+     - -17.6 ps at FF (flow)
+     - none
+     - 123 at the edge pins
+     - 5,519
+     - :doc:`saltpan_ltj_route`
+   * - top 9
+     - ``saltpan_ltj``, sparser edge pins
+     - GDS and sign-off
+     - -3.0 (signoff)
+     - -3.0
+     - func met; shift -32.7 ps at FF (signoff)
+     - none
+     - 0 router violations, DRC pass
+     - 5,529
+     - :doc:`saltpan_ltj_route`
    * - bench
      - both
      - RTL simulation

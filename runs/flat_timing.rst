@@ -147,3 +147,23 @@ Not covered
   OpenSTA warns that ``st_drop`` is not connected to ``st_idle``'s net
   (warning 1655, eight times). Such coupling is read as capacitance to
   ground.
+
+Routed levels (top 9 with the partition after its ECO)
+------------------------------------------------------
+
+``make flat-timing FLAT_CORNER=slow`` and ``FLAT_CORNER=fast`` on the final
+databases of both levels, with each level's extracted SPEF
+(``build/ltj_engine/final.spef`` on every copy and the top's
+``6_final.spef``) and propagated clocks::
+
+    flat timing: setup WNS -3.0 ps TNS -3.0 ps, hold WNS 10.1 ps TNS 0.0 ps    (slow, func)
+    flat timing: setup WNS 4750.0 ps TNS 0.0 ps, hold WNS 12.6 ps TNS 0.0 ps   (slow, shift)
+    flat timing: setup WNS 257.4 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps     (fast, func)
+    flat timing: setup WNS 4846.3 ps TNS 0.0 ps, hold WNS 0.7 ps TNS 0.0 ps    (fast, shift)
+
+The one setup miss is the top's own path from ``s_axil_araddr[4]`` to
+``u_csr.s_axil_rdata[14]``, which the top's sign-off run finds with the
+same slack. Hold is met everywhere across the partition edge; the worst
+hold at slow runs from ``u_engine2/res_data[112]`` into a landing entry of
+the merger (+10.1 ps). The hold miss of the placed top (-2.5 ps into the
+result queue's ``wd_in``) is gone after the top's hold repair.

@@ -111,3 +111,56 @@ route, which has the same nets, and hands the result to the flow's own
 detailed route, fill, final report and GDS steps as the variant ``eco``.
 That is the path the first route took without a stop. The edits on that
 database were the same as above, to the picoseconds.
+
+Result
+------
+
+``make engine-eco ENGINE_CORES=8`` made the edits above on the global-routed
+database, and the flow's detailed route converged in 1 h 59 min on 8
+threads (19,476 violations after the first iteration, then 3,482, 2,831,
+173, 32, 29 and 29, and 0 after a stubborn iteration), followed by fill,
+the final report and the GDS merge.
+
+``signoff run signoff/ltj_engine.toml --record -j 8`` on the result (with
+the partition's assertions disabled until its first reset, the only RTL
+change since engine 7) took 16 minutes::
+
+    SIGNOFF PASS ltj_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func
+     - +58.6 ps
+     - +152.4 ps
+     - +204.3 ps
+   * - hold slack, func and shift
+     - +15.6 ps
+     - +11.0 ps
+     - +5.8 ps
+   * - worst signal slew (limit 320 ps)
+     - 289.4 ps
+     - 271.6 ps
+     - 269.0 ps
+   * - worst clock slew (limit 60 ps, TT)
+     -
+     - 42.8 ps
+     -
+   * - port-register clock skew, func (limit 62.5 ps)
+     - 16.0 ps
+     - 11.5 ps
+     -
+
+Static IR drop 0.57% on VDD and 0.52% on VSS (limit 1%), power 55.2 mW on
+the workload at TT, coverage 99.1% of lines and 97.5% of branches, mutants
+26 of 30 and 17 of 20 in control logic. ``runs/signoff.csv`` holds this
+run's figures.
+
+Area for the outline: 7,173.7 um2 of cells and 7,174 um2 of SRAM macros,
+14,347.7 um2 in all. At 53% utilization that is 27,071 um2 of core, or
+139.06 x 194.68 um at 1.4:1; the present core is 134.784 x 189.54 um
+(25,547 um2, 56.2%).

@@ -178,3 +178,23 @@ Not checked
   count on sign-off's ``parasitics`` check for that.
 - Every sink is measured at the source's rising edge, the lockup latches
   (``DLLx1``), which open on the low phase, included.
+
+Routed levels (top 9, partition after its ECO)
+----------------------------------------------
+
+``make own-checks OWN_TOP_SIGNOFF=build/signoff/saltpan_ltj.r2
+OWN_ENGINE_SIGNOFF=build/signoff/ltj_engine`` read the sign-off SPEF of both
+levels, one corner a session::
+
+    partition clk insertion (own tree)   slow 306.5 ps, fast 196.2 ps (limit 600)    pass
+    partition clk skew (own tree)        slow 74.7 ps, fast 56.0 ps (limit 100)     pass
+    tap arrival spread                   slow 12.9 ps, fast 11.6 ps (limit 20)      pass
+    clk insertion, both levels           slow 525.1 ps, fast 346.7 ps (limit 600)   pass
+    clk skew, both levels                slow 139.7 ps, fast 92.1 ps (limit 100)    FAIL at slow
+    ctrl_clk insertion                   slow 450.4 ps, fast 295.3 ps (limit 715)   pass
+    cell mix, assembled top              SLVT 11.5% of cells, hold buffers 7.5% of cell area   pass
+    cell mix, one partition              SLVT 12.5%, hold buffers 7.9%
+
+The skew miss stands in ``signoff/pending`` as ``clock_skew``. The latest
+leaves at slow are the merger's landing-entry gate trees; the earliest are
+the partition's.

@@ -315,3 +315,73 @@ and every third M6 track, and top 9 ran again from the floorplan with
 ``make top-final NUM_CORES=6``. At global route it read setup +1.9 ps at
 slow, hold +4.7 ps at fast, no violating endpoint, 36,950 cells (5,979
 tree and hold cells) and no overflow.
+
+Top 9 detailed route, GDS and sign-off
+--------------------------------------
+
+Detailed routing converged to 0 violations in 1 h 5 min on 6 threads
+(12,000 violations after the first iteration, 1,337 after the second), and
+the final stage merged the partition's GDS of engine 7 (before its ECO).
+
+The first whole ``signoff run signoff/saltpan_ltj.toml -j 8`` passed 16
+checks, among them DRC (39 minutes; the deck ran on 304 of 1,520 windows),
+LVS, routing, mutants, bench, coverage, sdc and exceptions. Most failures
+had one cause: each H-tree buffer and its output net had the same name
+(``htree_crossing`` and so on, from ``tree_buffer`` and ``insert_buffer``),
+which Yosys and Verilator refuse in a netlist, and which left 86 nets
+without parasitics::
+
+    ERROR rtl   error run: yosys exited with 1: ... ERROR: Cannot add cell `\htree_crossing'
+                because a signal with the same name was already created
+    FAIL  parasitics  SS: 86 of 38443 loaded nets have no or partial parasitics: htree_ungated_1, htree_tap3, ...
+
+``final_pre.tcl`` now renames every net that shares an instance's name
+(90 nets), and the final stage ran again. The gate-level runs of the
+synthesised netlist had also failed, from all four starts, on an assertion
+of the partition's RTL at 1 ns, before the reset had reached the partitions
+through the top; the partition's assertions are now disabled until its
+first reset. The top's structure check needed allowances for the lockup
+latches, the constant AXI4 fields and the unread address and strobe bits,
+and the grid check the bumps as power sources (``make top-power-sources``).
+
+A second run, of every check but DRC and mutants (whose inputs had not
+changed), passed 22 checks, among them gatesim (24 of 24), equiv, rtl,
+structure, crossings, parasitics, power, LVS and routing, and failed six
+(lines shortened):
+
+.. code-block:: text
+
+    FAIL  slack        setup/func/SS: -0.003 ns, s_axil_araddr[4] to u_csr.s_axil_rdata[14]; 1 endpoint
+                       hold/shift/FF: -0.033 ns, s_axil_bready to u_csr.bvalid_q; 48 endpoints
+    FAIL  clocks       slew/func/TT: 124.53 ps (at most 60), scan_lockup_0/CLK; 17 of 7779 pins over
+    FAIL  electrical   slew/func/SS: 17 pins over; worst output538/A 0.3897 ns (at most 0.32)
+    FAIL  ir           drop/VDD: 6.2113 % (at most 2), 43.5 mV at u_engine3
+                       drop/VSS: power.sources: ['M9', 7.083, 42.16] lies on no wire of VSS
+    FAIL  levels       the partition's run was on older RTL
+    ERROR record       no record of the top
+
+Functional hold is met in the second run; the first run's hold misses at
+FF (from ``u_engine3/res_data`` into the merger) came from the unannotated
+H-tree nets. The tap report on the extracted SPEF (``make
+top-htree-report``): taps 189.2 to 201.4 ps at slow (spread 12.2 ps),
+insertion 507.6 ps on ``clk`` and 419.2 ps on ``ctrl_clk``, skew across both
+levels 154.2 ps at slow and 98.1 ps at fast from the partition's view.
+
+Failed and not checked
+----------------------
+
+- Setup misses by 3.0 ps on one AXI4-Lite read path, and hold in shift
+  mode by up to 32.7 ps on AXI4-Lite inputs into ``u_csr``; a hold ECO on
+  the routed top is the next step.
+- 17 clock pins exceed the clock slew limit at TT (lockup latches and
+  registers on long leaf wires), and 17 signal pins the slew limit at SS
+  (an output port buffer worst).
+- Static IR drop on VDD is 6.2% against 2%, and the bump plan puts VSS
+  points beside the VSS straps.
+- The top's GDS holds the partition before its ECO: top-final must run
+  again on the ECO'd partition, and DRC and LVS with it. ``levels`` passed
+  in a run of its own once the partition's run on the ECO'd GDS and the
+  present RTL said PASS; it does not compare the partition inside the top's
+  GDS.
+- Skew across both levels misses at slow (139.7 ps in our own check with
+  sign-off's SPEF).

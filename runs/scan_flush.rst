@@ -148,3 +148,16 @@ Not covered
 - Capture is not simulated, and no pattern is generated for faults.
 - Faults can be placed only in the first netlist given, so the self-test
   runs on the partition alone.
+
+Routed top (top 9)
+------------------
+
+``make scan-flush-top`` on the top's final database, with the partition's
+netlist in all four copies, after the top's scan segments were reordered
+by clock gate group::
+
+    scan flush: PASS, saltpan_ltj: 8 chains, 39747 scan flops, every one shifted
+
+The first attempt stopped in Verilator, because the H-tree buffers and
+their nets shared names (``htree_crossing``); the final stage now renames
+such nets.
