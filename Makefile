@@ -45,7 +45,7 @@ xstate:
 # sim/models, as in the scan flush. The final netlists are read as they
 # stand and not rebuilt.
 XSTATE_BUILD ?= build/xstate_final
-XSTATE_TOP_NETLIST ?= build/saltpan_ltj/results/6_final.v
+XSTATE_TOP_NETLIST ?= build/saltpan_ltj/final.v
 XSTATE_ENGINE_NETLIST ?= build/ltj_engine/final.v
 XSTATE_CASES = tests/cases/xstate
 XSTATE_NETLIST_CHECK = python3 scripts/xstate_check.py $(addprefix --liberty ,$(call FLAT_CELL_LIBS,SS)) \
@@ -109,7 +109,7 @@ counter-test-mutant:
 # LAYOUT CHECKS
 FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py
 FLOORPLAN_ENGINE_FINAL ?= build/ltj_engine/final.odb
-FLOORPLAN_TOP_FINAL ?= build/saltpan_ltj/results/6_final.odb
+FLOORPLAN_TOP_FINAL ?= build/saltpan_ltj/final.odb
 
 check-floorplan: engine-place
 	$(FLOORPLAN_CHECK) ltj_engine build/ltj_engine/placed.odb flow/ltj_engine/config.mk

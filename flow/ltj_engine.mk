@@ -76,23 +76,23 @@ ENGINE_RUN_final = $(ENGINE_ORFS_ROUTE) do-finish do-gds && \
     ln -sf 6_final.$$kind $(ENGINE_BUILD)/final.$$kind; done
 
 # ECO
-# Judged on the base run's routed parasitics, made on its global-routed
-# database, and routed again by the flow's own steps as a variant of its
-# own, whose results then stand as the partition's final files.
+# Judged on the base run's extracted parasitics and made on its routed
+# database, as a variant of its own: only the nets on changed cells are
+# routed again. The variant's final files then stand as the partition's.
 ENGINE_ECO = $(ENGINE_BUILD)/results/asap7/ltj_engine/eco
 ENGINE_ORFS_ECO = $(subst $(abspath $(ENGINE_ROUTE_CONFIG)),$(abspath flow/ltj_engine/eco.mk),$(ENGINE_ORFS_ROUTE)) \
   FLOW_VARIANT=eco
 ENGINE_HASH_eco = { openroad -version; klayout -v; \
-  cat $(ENGINE_BUILD)/final.done flow/ltj_engine/eco.tcl flow/ltj_engine/eco.mk; } | sha256sum
+  cat $(ENGINE_BUILD)/final.done flow/common/eco_routed.tcl flow/ltj_engine/eco.mk; } | sha256sum
 ENGINE_RUN_eco = rm -rf $(ENGINE_ECO) && mkdir -p $(ENGINE_ECO) && \
-  cp $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_ECO)/eco_in.odb && \
-  cp $(ENGINE_RESULTS)/5_1_grt.sdc $(ENGINE_ECO)/eco_in.sdc && \
+  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO)/eco_in.odb && \
+  cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO)/eco_in.sdc && \
   ECO_SPEF=$(abspath $(ENGINE_RESULTS)/6_final.spef) $(ENGINE_ORFS_ECO) run \
-    RUN_SCRIPT=$(abspath flow/ltj_engine/eco.tcl) && \
+    RUN_SCRIPT=$(abspath flow/common/eco_routed.tcl) && \
   if [ -f $(ENGINE_ECO)/eco_empty ]; then \
     echo "eco: nothing to mend, the base run's final files stand"; \
   else \
-    $(ENGINE_ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+    $(ENGINE_ORFS_ECO) do-finish do-gds && \
     for kind in odb gds spef v sdc; do cp $(ENGINE_ECO)/6_final.$$kind $(ENGINE_BUILD)/6_final.$$kind || exit 1; \
       ln -sf 6_final.$$kind $(ENGINE_BUILD)/final.$$kind; done; \
   fi

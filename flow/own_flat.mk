@@ -5,7 +5,7 @@ FLAT_BUILD ?= build/flat
 FLAT_THREADS ?= 2
 FLAT_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 FLAT_ENGINE_ODB ?= $(firstword $(wildcard build/ltj_engine/final.odb) build/ltj_engine/placed.odb)
-FLAT_TOP_ODB ?= $(firstword $(wildcard build/saltpan_ltj/results/6_final.odb) build/saltpan_ltj/placed.odb)
+FLAT_TOP_ODB ?= $(firstword $(wildcard build/saltpan_ltj/final.odb) build/saltpan_ltj/placed.odb)
 FLAT_ENGINE_NETLIST = $(FLAT_BUILD)/netlists/ltj_engine.v
 FLAT_TOP_NETLIST = $(FLAT_BUILD)/netlists/saltpan_ltj.v
 
@@ -71,8 +71,8 @@ FLAT_CORNER ?= slow
 FLAT_RC_CORNER = $(if $(filter fast,$(FLAT_CORNER)),FF,SS)
 FLAT_LIBERTY = $(call FLAT_CELL_LIBS,$(FLAT_RC_CORNER)) $(FLAT_SRAM_LIBS)
 FLAT_ENGINE_SPEF ?= $(if $(wildcard build/ltj_engine/final.odb),build/ltj_engine/final.spef)
-FLAT_TOP_SPEF ?= $(if $(wildcard build/saltpan_ltj/results/6_final.odb),build/saltpan_ltj/results/6_final.spef)
-FLAT_CLOCK_TREE ?= $(if $(wildcard build/saltpan_ltj/results/6_final.odb),1,0)
+FLAT_TOP_SPEF ?= $(if $(wildcard build/saltpan_ltj/final.odb),build/saltpan_ltj/final.spef)
+FLAT_CLOCK_TREE ?= $(if $(wildcard build/saltpan_ltj/final.odb),1,0)
 FLAT_TIMING = $(FLAT_BUILD)/timing/$(FLAT_CORNER)
 
 # Sets engine_spef, top_spef and parasitics in the recipe's shell

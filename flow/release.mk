@@ -22,7 +22,7 @@ signoff-engine:
 
 signoff-top:
 	$(MAKE) top-engine-views NUM_CORES=$(RELEASE_THREADS)
-	$(MAKE) top-final NUM_CORES=$(RELEASE_THREADS)
+	$(MAKE) top-eco NUM_CORES=$(RELEASE_THREADS)
 	signoff run signoff/saltpan_ltj.toml -j $(RELEASE_THREADS) --out build/signoff/saltpan_ltj
 
 release-levels: release-engine release-top
@@ -59,7 +59,7 @@ HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_THREADS ?= 3
 HANDOFF_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 HANDOFF_ENGINE ?= build/ltj_engine/final
-HANDOFF_TOP ?= build/saltpan_ltj/results/6_final
+HANDOFF_TOP ?= build/saltpan_ltj/final
 HANDOFF_HTREE ?= build/saltpan_ltj/reports/htree_final
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_NLDM = $(HANDOFF_FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -180,6 +180,7 @@ handoff-selftest:
 	  MISS saltpan_ltj/saltpan_ltj.gds: top cells ['ltj_engine']; \
 	  MISS saltpan_ltj/saltpan_ltj.lef: macros ['ltj_engine']; \
 	  MISS saltpan_ltj/saltpan_ltj_slow.lib: nominal voltage 0.77; \
+	  MISS saltpan_ltj/saltpan_ltj_fast.lib: 0 of 2 input pins and buses carry max_transition; \
 	  MISS saltpan_ltj/saltpan_ltj.v: no scan flop; \
 	  MISS saltpan_ltj/saltpan_ltj_fast.spef: missing; \
 	  MISS saltpan_ltj/saltpan_ltj.func.sdc: current_design ['ltj_engine']; \

@@ -80,7 +80,7 @@ define top_route_stage
 endef
 
 .PHONY: top-synth top-floorplan top-place top-place-report top-power-sources top-engine-views top-budget-views top-clean
-.PHONY: top-cts top-grt top-route top-final top-htree-report
+.PHONY: top-cts top-grt top-route top-final top-eco top-htree-report
 
 top-synth:
 	$(call top_stage,synth,$(TOP_SYNTH_INPUTS),$(TOP_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -105,6 +105,42 @@ top-route: top-grt
 
 top-final: top-route
 	$(call top_route_stage,final,$(TOP_FINAL_INPUTS),FINISHING,END,$(TOP_RESULTS)/6_final.gds,do-finish do-gds)
+
+# ECO
+# Judged on the base run's extracted parasitics and made on its routed
+# database, in a results folder of its own: only the nets on changed cells
+# are routed again (flow/common/eco_routed.tcl). The top's final files are
+# build/saltpan_ltj/final.*, links to the ECO's results, or to the base run's
+# when the ECO finds nothing to mend.
+TOP_ECO = $(TOP_BUILD)/eco
+TOP_ECO_RESULTS = $(TOP_ECO)/results
+TOP_ORFS_ECO = $(subst DESIGN_CONFIG=$(TOP_FLOW)/config.mk,DESIGN_CONFIG=$(TOP_FLOW)/eco.mk, \
+  $(subst RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs REPORTS_DIR=$(TOP_BUILD)/reports, \
+  RESULTS_DIR=$(TOP_ECO_RESULTS) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports,$(TOP_ORFS)))
+TOP_ECO_INPUTS = $(TOP_HASHES)/final $(TOP_ROOT)/flow/common/eco_routed.tcl $(TOP_FLOW)/eco.mk $(TOP_FLOW)/route.mk
+TOP_FINAL_KINDS = odb gds spef v sdc
+
+top-eco: top-final
+	@hash=$$( { openroad -version; cat $(TOP_ECO_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(TOP_BUILD)/final.odb ] && [ "$$hash" = "$$(cat $(TOP_HASHES)/eco 2>/dev/null)" ]; then \
+	  echo "saltpan_ltj eco: inputs unchanged"; \
+	else \
+	  rm -f $(TOP_HASHES)/eco $(addprefix $(TOP_BUILD)/final.,$(TOP_FINAL_KINDS)) && rm -rf $(TOP_ECO) && \
+	  mkdir -p $(TOP_ECO_RESULTS) && \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/eco_in.odb && \
+	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/eco_in.sdc && \
+	  ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_routed.tcl \
+	    > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }; \
+	  if [ -f $(TOP_ECO_RESULTS)/eco_empty ]; then \
+	    echo "saltpan_ltj eco: nothing to mend, the base run's final files stand"; final=results; \
+	  else \
+	    $(TOP_ORFS_ECO) do-finish do-gds >> $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }; \
+	    final=eco/results; \
+	  fi; \
+	  for kind in $(TOP_FINAL_KINDS); do test -f $(TOP_BUILD)/$$final/6_final.$$kind && \
+	    ln -sfn $$final/6_final.$$kind $(TOP_BUILD)/final.$$kind || exit 1; done; \
+	  echo $$hash > $(TOP_HASHES)/eco; \
+	fi
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/saltpan_ltj.mk top-htree-report HTREE_STAGE=final
 
 # Tap arrivals and the top's leaves, one corner a session, after the clock
@@ -113,7 +149,7 @@ HTREE_STAGE ?= final
 top-htree-report:
 	@mkdir -p $(TOP_BUILD)/reports
 	for corner in slow fast; do \
-	  HTREE_STAGE=$(HTREE_STAGE) HTREE_CORNER=$$corner TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_BUILD)/reports \
+	  HTREE_STAGE=$(HTREE_STAGE) HTREE_CORNER=$$corner TOP_RESULTS=$(TOP_RESULTS) TOP_FINAL=$(TOP_BUILD)/final TOP_REPORTS=$(TOP_BUILD)/reports \
 	    ENGINE_VIEWS=$(ENGINE_VIEWS) SALTPAN_ROOT=$(TOP_ROOT) SALTPAN_FLOW_DIR=$(TOP_FLOW) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW)/htree_report.tcl \
 	    > $(TOP_BUILD)/logs/htree_report_$(HTREE_STAGE)_$$corner.log 2>&1 || exit 1; \

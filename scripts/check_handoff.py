@@ -167,7 +167,12 @@ def check_liberty(path, design, corner):
     if not voltage or abs(float(voltage.group(1)) - LIBERTY_CORNERS[corner]) > 1e-3:
         raise Miss(f"nominal voltage {voltage.group(1) if voltage else 'missing'}, "
                    f"expected {LIBERTY_CORNERS[corner]} at {corner}")
-    return f"cell {design}, {arcs} arcs, {voltage.group(1)} V"
+    # Each input pin or bus carries the limit of the port buffer behind it
+    inputs = len(re.findall(r"^\s*direction\s*:\s*input\s*;", liberty, re.M))
+    limited = len(re.findall(r"^\s*direction\s*:\s*input\s*;\s*\n\s*max_transition\s*:\s*[\d.]+\s*;", liberty, re.M))
+    if not inputs or limited != inputs:
+        raise Miss(f"{limited} of {inputs} input pins and buses carry max_transition")
+    return f"cell {design}, {arcs} arcs, {voltage.group(1)} V, max_transition on {inputs} inputs"
 
 
 # NETLIST

@@ -103,6 +103,13 @@ if {[llength $generated]} {
 read_sdc $::env(HANDOFF_MODEL_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_OUT)
+# Each input pin drives a port buffer, whose limit the pin takes
+source [file dirname [info script]]/../flow/common/pin_limits.tcl
+set seq [lsearch -inline -glob $::env(HANDOFF_CELL_LIBS) */asap7sc7p5t_SEQ_RVT_*]
+if {$seq eq ""} {
+  error "handoff: no SEQ RVT library among the cell libraries"
+}
+::saltpan_input_max_transition $::env(HANDOFF_OUT) $seq
 puts "handoff: $design $corner model from $::env(HANDOFF_ODB) and $::env(HANDOFF_SPEF) into $::env(HANDOFF_OUT)"
 
 # ABSTRACT

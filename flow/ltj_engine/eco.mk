@@ -1,13 +1,20 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 
-# ECO OF THE PARTITION (eco.tcl)
+# ECO OF THE PARTITION (flow/common/eco_routed.tcl)
+# Flavour changes of the same size come first and need no routing. A hold
+# change by flavour may not bring setup under 10 ps (ECO_SETUP_FLOOR_PS), or
+# under its slack before the ECO if that is less.
 # Clock pins over ECO_CLOCK_SLEW_PS at the slow corner get a buffer of their
 # own: the clock slew limit is 60 ps at the typical corner, and on the
 # second routed run the pins over 70 ps at the slow corner were exactly the
 # three on the leaf that broke it. Signal slew is repaired 3% under the
 # limit and hold to 6 ps, the margin that flat timing is known to take
-# inside a partition.
+# inside a partition. Hold repair may use the kit's delay cells, as in the
+# flow's repair after the clock tree.
 export ECO_CLOCK_SLEW_PS = 70
 export ECO_CLOCK_BUFFER = BUFx12_ASAP7_75t_SL
 export ECO_SLEW_MARGIN = 3
 export ECO_HOLD_MARGIN_PS = 6
+export ECO_HOLD_CELLS = */HB*xp67_ASAP7_75t_*
+export ECO_ROUTE_TRIES = 4
+export ECO_SETUP_FLOOR_PS = 10

@@ -55,6 +55,9 @@ if {[info exists ::env(ENGINE_SPEF)] && $::env(ENGINE_SPEF) ne ""} {
 
 # VIEWS
 write_timing_model -library_name ltj_engine_$corner -cell_name ltj_engine $views/ltj_engine_$corner.lib
+source [file dirname [info script]]/../common/pin_limits.tcl
+::saltpan_input_max_transition $views/ltj_engine_$corner.lib \
+  [lindex [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${flavour}_nldm_*.lib] 0]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ltj_engine.lef
 }

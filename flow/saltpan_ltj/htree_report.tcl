@@ -17,13 +17,18 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $::env(ENGINE_VIEWS)/ltj_engine_$corner.lib
 
 # DATABASE AND PARASITICS
-set odb [dict get {cts 4_cts.odb final 6_final.odb} $stage]
-read_db $results/$odb
+# The final database is the top's final file: the ECO's result, or the base
+# run's when the ECO found nothing to mend.
+if {$stage eq "final"} {
+  read_db $::env(TOP_FINAL).odb
+} else {
+  read_db $results/4_cts.odb
+}
 set ::clock_tree_built 1
 read_sdc $::env(SALTPAN_ROOT)/constraints/saltpan_ltj.func.sdc
 source $platform/setRC.tcl
 if {$stage eq "final"} {
-  read_spef $results/6_final.spef
+  read_spef $::env(TOP_FINAL).spef
 } else {
   set_wire_rc -clock -layer M6
   estimate_parasitics -placement

@@ -7,10 +7,12 @@ library (ltj_engine_typical) {
   cell ("saltpan_ltj") {
     pin("clk") {
       direction : input;
+      max_transition : 320;
       clock : true;
     }
     pin("d") {
       direction : input;
+      max_transition : 320;
       timing() {
         related_pin : "clk";
         timing_type : setup_rising;

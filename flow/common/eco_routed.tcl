@@ -1,0 +1,455 @@
+# ECO ON THE ROUTED DATABASE, JUDGED ON ITS EXTRACTED PARASITICS
+# Run by the flow's "run" target in a variant of its own, whose RESULTS_DIR
+# holds eco_in.odb and eco_in.sdc (copies of the base run's 5_route files).
+# ECO_SPEF is the base run's extracted SPEF, read on each corner.
+#
+# First pass, with no routing: a cell may change to another Vt flavour of
+# the same size, whose layout differs only in its Vt layer, so every wire
+# stands.
+#   - The driver of a net over the slew limit takes a faster flavour (RVT,
+#     LVT, SLVT) until every pin of the net is ECO_SLEW_MARGIN percent under
+#     the limit.
+#   - With ECO_HOLD_MARGIN_PS set, the cells of the worst hold path at the
+#     fast corner take slower flavours (SLVT, LVT, RVT), from the endpoint
+#     back, until the endpoint has the margin. A change that brings setup
+#     under the smaller of its slack before the ECO and ECO_SETUP_FLOOR_PS is
+#     taken back.
+# When that mends everything, the result is written with no routing. With no
+# change at all, the file eco_empty is written and the base run's files
+# stand.
+#
+# Second pass, with routing, for what the first leaves:
+#   - clock pins whose slew at the slow corner is over ECO_CLOCK_SLEW_PS get
+#     a buffer of their own beside them, fed from the same leaf (left out
+#     when ECO_CLOCK_SLEW_PS is empty);
+#   - signal slew and capacitance by repair_design, ECO_SLEW_MARGIN
+#     percent under the limit; the drivers of nets that it leaves over the
+#     limit are sized up on the extracted parasitics;
+#   - hold by repair_timing to ECO_HOLD_MARGIN_PS (left out when empty),
+#     with the cells of ECO_HOLD_CELLS freed from the dont-use list.
+# Only new and resized cells move. The wires of every net on a changed cell
+# are destroyed and those nets are routed again by an incremental global and
+# detailed route; the other wires stand.
+#
+# The result is this variant's 5_route.odb and 5_route.sdc, from which the
+# flow's final report and GDS steps run.
+#
+# The detailed router can stop on a pin without an access point (DRT-1231)
+# on a net that was not touched. The wires of that net are then destroyed
+# too and the route runs again, up to ECO_ROUTE_TRIES times in all.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+# The flow sets its dont-use list in each step; a script run on its own
+# sets it itself.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The SDC's units are ps, and so are the limits, slacks and slews read here
+proc ::eco_figures {label} {
+  puts [format "eco %s: setup WNS %.1f ps, hold WNS slow %.1f fast %.1f ps, slew violators %d" $label \
+    [sta::worst_slack -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] \
+    [sta::max_slew_violation_count]]
+}
+# Pins over the slew limit, from the report's lines
+proc ::eco_slew_violators {} {
+  sta::with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unread slew report line: $line"
+    }
+  }
+  return $pins
+}
+proc ::eco_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+proc ::eco_barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+# Other flavours of a cell of the same size, slower first or faster first
+proc ::eco_flavours {master order} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> root flavour]} {
+    return {}
+  }
+  set sequence [dict get {slower {SL L R} faster {R L SL}} $order]
+  set found {}
+  foreach other [lrange $sequence [expr {[lsearch $sequence $flavour] + 1}] end] {
+    if {[llength [get_lib_cells -quiet */$root$other]] && ![::eco_barred $root$other]} {
+      lappend found $root$other
+    }
+  }
+  return $found
+}
+# Larger cells of the same family and flavour, smallest first
+proc ::eco_stronger {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive f vt]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${family}x*_$vt] {
+    set name [get_name $cell]
+    if {[regexp "^${family}x(\[0-9\]+)f?_$vt\$" $name -> other] && $other > $drive
+        && ![get_property $cell dont_use] && ![::eco_barred $name]} {
+      lappend found [list $other $name]
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+proc ::eco_endpoint_hold {endpoint} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+  return [get_property $path slack]
+}
+# Tries the masters in turn on the driver of the net of pin until the net is
+# under the target; keeps the first that reaches it, or the cell as it was
+# when keep_best is 0, or the last tried when it is 1. Returns the master kept.
+proc ::eco_drive_net {pin masters target keep_best} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts "eco: slew at $pin on [get_full_name $net] has no single driving pin and stays"
+    return ""
+  }
+  set inst [get_cells -of_objects $driver]
+  set before [get_property $inst ref_name]
+  set kept $before
+  foreach master $masters {
+    replace_cell $inst $master
+    if {$keep_best} {
+      set kept $master
+    }
+    if {[::eco_net_slew $net] <= $target} {
+      set kept $master
+      break
+    }
+  }
+  replace_cell $inst $kept
+  puts [format "eco: slew at %s, driver %s from %s to %s, worst pin of the net %.1f ps (target %.1f)" \
+    $pin [get_full_name $inst] $before $kept [::eco_net_slew $net] $target]
+  return $kept
+}
+
+::eco_figures before
+set limit_slew [sta::max_slew_check_limit]
+set target [expr {$limit_slew * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+
+# FIRST PASS: FLAVOURS OF THE SAME SIZE
+set swaps 0
+foreach pin [::eco_slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set before [get_property [get_cells -of_objects $driver] ref_name]
+  if {[::eco_drive_net $pin [::eco_flavours $before faster] $target 0] ne $before} {
+    incr swaps
+  }
+}
+if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  set margin [expr {double($::env(ECO_HOLD_MARGIN_PS))}]
+  set floor [expr {min([sta::worst_slack -max], double($::env(ECO_SETUP_FLOOR_PS)))}]
+  set tried [dict create]
+  while {1} {
+    set path [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
+    if {$path eq "" || [get_property $path slack] >= $margin} {
+      break
+    }
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    if {[dict exists $tried $name]} {
+      puts [format "eco: hold at %s stays at %.1f ps: no flavour of the path's cells reaches %.1f ps" \
+        $name [get_property $path slack] $margin]
+      break
+    }
+    dict set tried $name 1
+    set start [get_property $path slack]
+    # The cells that drive the path, from the endpoint back
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        if {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+    }
+    foreach inst $cells {
+      set before [get_property $inst ref_name]
+      set kept $before
+      foreach master [::eco_flavours $before slower] {
+        replace_cell $inst $master
+        if {[sta::worst_slack -max] < $floor} {
+          break
+        }
+        set kept $master
+        if {[::eco_endpoint_hold $endpoint] >= $margin} {
+          break
+        }
+      }
+      replace_cell $inst $kept
+      if {$kept ne $before} {
+        incr swaps
+        puts [format "eco: hold at %s, cell %s from %s to %s" $name [get_full_name $inst] $before $kept]
+      }
+      if {[::eco_endpoint_hold $endpoint] >= $margin} {
+        break
+      }
+    }
+    puts [format "eco: hold at %s from %.1f to %.1f ps" $name $start [::eco_endpoint_hold $endpoint]]
+  }
+}
+::eco_figures flavours
+
+# What the first pass leaves for the second
+set late_clock_pins 0
+if {$::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  foreach pin [all_registers -clock_pins] {
+    if {[get_nets -of_objects $pin] ne ""
+        && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::env(ECO_CLOCK_SLEW_PS)} {
+      incr late_clock_pins
+    }
+  }
+}
+set left_slew [llength [::eco_slew_violators]]
+set left_hold [expr {$::env(ECO_HOLD_MARGIN_PS) ne "" && [sta::worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN_PS)}]
+# The kit sets no fanout limit, and OpenSTA's fanout count crashes without one
+set left_other [sta::max_capacitance_violation_count]
+puts "eco: first pass made $swaps flavour changes; left: $late_clock_pins clock pins, $left_slew slew pins,\
+  hold [expr {$left_hold ? "under" : "at or over"}] its margin, $left_other capacitance violations"
+if {!$late_clock_pins && !$left_slew && !$left_hold && !$left_other} {
+  if {!$swaps} {
+    set marker [open $::env(RESULTS_DIR)/eco_empty w]
+    puts $marker "no edit"
+    close $marker
+  } else {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+    puts "eco: written with no routing"
+  }
+  exit 0
+}
+
+# SECOND PASS: NEW AND RESIZED CELLS, ROUTED AGAIN
+# Cells are recorded after the first pass, whose changes keep their wires.
+# Fillers are taken out first, so that the new cells find room.
+remove_fillers
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+
+# CLOCK PINS WITH A SLOW EDGE
+# Each clock pin over the limit gets a buffer of its own beside it, fed from
+# its leaf, which also takes the pin's load off the leaf.
+set clock_buffers 0
+if {$::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set limit [expr {$::env(ECO_CLOCK_SLEW_PS)}]
+  set clock_buffer [lindex [get_lib_cells */$::env(ECO_CLOCK_BUFFER)] 0]
+  set late {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_nets -of_objects $pin] eq ""} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend late $pin $slew
+    }
+  }
+  foreach {pin slew} $late {
+    set net [get_nets -of_objects $pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    puts [format "eco: clock pin %s on %s at %.1f ps (limit %.0f) gets a buffer at %.1f %.1f" [get_full_name $pin] \
+      [get_full_name $net] $slew $limit [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list $pin] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name eco_clkbuf -net_name eco_clknet
+    incr clock_buffers
+  }
+}
+
+# SIGNAL ELECTRICAL RULES AND HOLD
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+# repair_design judges a net that it changes on estimated parasitics, which
+# can read half the extracted wire capacitance of a long net. Each net still
+# over the limit has its driver sized up within its family and flavour,
+# judged on the extracted parasitics, which resizing leaves in place.
+foreach pin [::eco_slew_violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 1} {
+    ::eco_drive_net $pin [::eco_stronger [get_property [get_cells -of_objects $driver] ref_name]] $target 1
+  }
+}
+if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  # Hold repair may use the cells of ECO_HOLD_CELLS, as in the flow's own
+  if {$::env(ECO_HOLD_CELLS) ne ""} {
+    unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+}
+::eco_figures repaired
+report_check_types -max_slew -max_capacitance -violators
+
+# LEGALIZATION OF THE NEW AND RESIZED CELLS ONLY
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - [llength $changed])}]
+puts [format "eco: %d clock buffers, %d cells new or resized, %d removed" $clock_buffers [llength $changed] $removed]
+foreach inst $changed {
+  puts "eco: changed [$inst getName] [[$inst getMaster] getName]"
+}
+
+# With nothing changed here, no route is needed: the first pass's changes
+# are written, or with none the base run's files stand.
+if {![llength $changed] && !$removed} {
+  if {!$swaps} {
+    set marker [open $::env(RESULTS_DIR)/eco_empty w]
+    puts $marker "no edit"
+    close $marker
+  } else {
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
+    puts "eco: written with no routing"
+  }
+  exit 0
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS ROUTED AGAIN
+# Every net on a new, resized or moved cell, and every net that a removed
+# cell left with a dangling wire, loses its wires.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+    if {[lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+      incr moved
+    }
+  }
+}
+if {$moved} {
+  puts "eco: $moved unchanged cells moved in legalization"
+}
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+if {$removed} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+proc ::eco_destroy_wires {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+dict for {name net} $rerouted {
+  ::eco_destroy_wires $net
+}
+puts "eco: [dict size $rerouted] nets lose their wires"
+global_route -end_incremental
+
+# DETAILED ROUTE
+# The flow's own arguments, as in its detailed route step
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend arguments -verbose 1 -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+
+set tries $::env(ECO_ROUTE_TRIES)
+for {set try 1} {1} {incr try} {
+  # The error carries only its code: the pin is read from the log's copy
+  set copy $::env(RESULTS_DIR)/eco_route_$try.log
+  utl::teeFileBegin $copy
+  set failed [catch {detailed_route {*}$arguments} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set file [open $copy]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {![llength $pins] || $try >= $tries} {
+    error "eco: detailed route failed on try $try: $message"
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: DRT-1231 names $pin, which is on no net"
+    }
+    set net [$iterm getNet]
+    puts "eco: try $try stopped on $pin without an access point; net [$net getName] loses its wires"
+    ::eco_destroy_wires $net
+  }
+}
+puts "eco: detailed route finished on try $try"
+
+# FILL, SUPPLIES AND RESULT
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "eco: design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/eco_in.sdc $::env(RESULTS_DIR)/5_route.sdc
