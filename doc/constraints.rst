@@ -288,6 +288,13 @@ the partition's own insertion from its timing view.
 - Drive and load: each partition input is driven at least as strongly as a
   ``BUFx2_ASAP7_75t_R``, and each output drives at most 10 fF, or the top
   takes the difference from its own share.
+- Input slew: the top brings each partition input pin within 320 ps at
+  every corner, the kit's limit for the port buffer that the pin drives
+  over a short wire inside. The partition's timing models carry it as
+  ``max_transition`` on each input pin, so that the top's repair and its
+  sign-off judge it; ``write_timing_model`` leaves it out, and top 10, built
+  without it, reached 864.9 ps on ``u_engine1/tw_data[14]`` at SS
+  (``runs/eco_routed.rst``).
 - Clock: each partition's ``clk`` pin is fed from its own tap of the H-tree,
   through a buffer beside the pin, and the four taps agree within 20 ps at
   SS and at FF, since every hop launches and captures on different taps.

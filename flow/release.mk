@@ -3,10 +3,15 @@
 # partition's sign-off beside the top's build and sign-off, then the
 # project's own scripts. Every step runs even when one before it failed; the
 # target fails at the end if any did, and build/signoff/summary.txt lists
-# each step's result. The partition's sign-off takes RELEASE_SIDE_THREADS
-# while the top builds on RELEASE_THREADS.
-RELEASE_THREADS ?= 8
+# each step's result. Thread counts are pinned, since the router's result
+# follows them: the partition builds on RELEASE_ENGINE_THREADS (the count
+# of engine 8), the top on RELEASE_THREADS, and the partition's sign-off
+# takes RELEASE_SIDE_THREADS beside the top's build. SIGNOFF_FLAGS is given
+# to both sign-off runs: make signoff SIGNOFF_FLAGS=--release is the release.
+RELEASE_ENGINE_THREADS ?= 8
+RELEASE_THREADS ?= 11
 RELEASE_SIDE_THREADS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 
 .PHONY: signoff signoff-engine signoff-top release-levels release-engine release-top handoff
@@ -18,12 +23,12 @@ define release_step
 endef
 
 signoff-engine:
-	signoff run signoff/ltj_engine.toml -j $(RELEASE_SIDE_THREADS) --out build/signoff/ltj_engine
+	signoff run signoff/ltj_engine.toml -j $(RELEASE_SIDE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ltj_engine
 
 signoff-top:
 	$(MAKE) top-engine-views NUM_CORES=$(RELEASE_THREADS)
 	$(MAKE) top-eco NUM_CORES=$(RELEASE_THREADS)
-	signoff run signoff/saltpan_ltj.toml -j $(RELEASE_THREADS) --out build/signoff/saltpan_ltj
+	signoff run signoff/saltpan_ltj.toml -j $(RELEASE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/saltpan_ltj
 
 release-levels: release-engine release-top
 release-engine:
@@ -33,7 +38,7 @@ release-top:
 
 signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
-	$(call release_step,ltj_engine-build,$(MAKE) engine-eco ENGINE_CORES=$(RELEASE_THREADS))
+	$(call release_step,ltj_engine-build,$(MAKE) engine-eco ENGINE_CORES=$(RELEASE_ENGINE_THREADS))
 	$(MAKE) -j2 release-levels
 	$(call release_step,own-checks,$(MAKE) own-checks)
 	$(call release_step,htree-report,$(MAKE) top-htree-report)

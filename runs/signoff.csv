@@ -8,7 +8,7 @@ ltj_engine,core_area_um2,27116.9
 ltj_engine,die_area_um2,27843.1
 ltj_engine,excepted_endpoints,0
 ltj_engine,exceptions,2
-ltj_engine,hold_slack_ns,0.005965
+ltj_engine,hold_slack_ns,0.006433
 ltj_engine,period_ns,1.25
 ltj_engine,power_mw,55.1507
 ltj_engine,setup_slack_ns,0.017986

@@ -97,11 +97,12 @@ everything is built; it may be a link to a larger disk.
 | `make check-floorplan` | holds the placed partition to the floorplan and scan targets |
 | `make check-floorplan-final` | the same on both final layouts, with the keep-out read against routed wires |
 | `make engine-final` | the partition through clock tree, routing, fill and GDS |
-| `make engine-eco` | the partition's ECO stage, judged on its routed parasitics, to GDS |
+| `make engine-eco` | the partition's ECO stage on its routed database and parasitics (flavour changes first, routing only for what they leave), to GDS |
 | `make top-final` | the top through its H-tree, clock tree, routing, fill and GDS |
+| `make top-eco` | the top's ECO stage, the same script with the top's settings; the top's final files are `build/saltpan_ltj/final.*` |
 | `make top-power-sources` | writes the bump points into `signoff/saltpan_ltj.toml` from the floorplan |
 | `make top-htree-report` | tap arrivals and skew across both levels, one corner a session |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then our own scripts |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then our own scripts; `make signoff SIGNOFF_FLAGS=--release` is the release |
 | `make handoff` | writes and checks the views for chip integration in `build/handoff` (`make handoff-selftest` shows the check fail) |
 | `make own-checks-engine` | clock insertion, skew, SLVT share and hold-buffer area of the routed partition |
 | `make own-checks-selftest` | shows that each own check fails on a bad case |
