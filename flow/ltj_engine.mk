@@ -85,8 +85,8 @@ ENGINE_ORFS_ECO = $(subst $(abspath $(ENGINE_ROUTE_CONFIG)),$(abspath flow/ltj_e
 ENGINE_HASH_eco = { openroad -version; klayout -v; \
   cat $(ENGINE_BUILD)/final.done flow/common/eco_routed.tcl flow/ltj_engine/eco.mk; } | sha256sum
 ENGINE_RUN_eco = rm -rf $(ENGINE_ECO) && mkdir -p $(ENGINE_ECO) && \
-  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_ECO)/eco_in.odb && \
-  cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_ECO)/eco_in.sdc && \
+  cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_ECO)/eco_in.odb && \
+  cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO)/eco_in.sdc && \
   ECO_SPEF=$(abspath $(ENGINE_RESULTS)/6_final.spef) $(ENGINE_ORFS_ECO) run \
     RUN_SCRIPT=$(abspath flow/common/eco_routed.tcl) && \
   if [ -f $(ENGINE_ECO)/eco_empty ]; then \

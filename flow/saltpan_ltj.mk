@@ -127,8 +127,8 @@ top-eco: top-final
 	else \
 	  rm -f $(TOP_HASHES)/eco $(addprefix $(TOP_BUILD)/final.,$(TOP_FINAL_KINDS)) && rm -rf $(TOP_ECO) && \
 	  mkdir -p $(TOP_ECO_RESULTS) && \
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/eco_in.odb && \
-	  cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/eco_in.sdc && \
+	  cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/eco_in.odb && \
+	  cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/eco_in.sdc && \
 	  ECO_SPEF=$(TOP_RESULTS)/6_final.spef $(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_routed.tcl \
 	    > $(TOP_BUILD)/eco.log 2>&1 || { tail -30 $(TOP_BUILD)/eco.log; exit 1; }; \
 	  if [ -f $(TOP_ECO_RESULTS)/eco_empty ]; then \

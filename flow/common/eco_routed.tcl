@@ -1,7 +1,9 @@
 # ECO ON THE ROUTED DATABASE, JUDGED ON ITS EXTRACTED PARASITICS
 # Run by the flow's "run" target in a variant of its own, whose RESULTS_DIR
-# holds eco_in.odb and eco_in.sdc (copies of the base run's 5_route files).
-# ECO_SPEF is the base run's extracted SPEF, read on each corner.
+# holds eco_in.odb and eco_in.sdc, copies of the base run's 6_final files,
+# whose net names are those of ECO_SPEF, the base run's extracted SPEF, read
+# on each corner. (The top's final step renames the H-tree nets, so its
+# 5_route database does not match the SPEF.)
 #
 # First pass, with no routing: a cell may change to another Vt flavour of
 # the same size, whose layout differs only in its Vt layer, so every wire
@@ -37,19 +39,6 @@
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net that was not touched. The wires of that net are then destroyed
 # too and the route runs again, up to ECO_ROUTE_TRIES times in all.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_in.odb eco_in.sdc
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-set_propagated_clock [all_clocks]
-# The flow sets its dont-use list in each step; a script run on its own
-# sets it itself.
-set_dont_use $::env(DONT_USE_CELLS)
-
 # The SDC's units are ps, and so are the limits, slacks and slews read here
 proc ::eco_figures {label} {
   puts [format "eco %s: setup WNS %.1f ps, hold WNS slow %.1f fast %.1f ps, slew violators %d" $label \
@@ -115,8 +104,8 @@ proc ::eco_stronger {master} {
   }
   return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
 }
-proc ::eco_endpoint_hold {endpoint} {
-  set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner fast] 0]
+proc ::eco_endpoint_hold {endpoint corner} {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min -corner $corner] 0]
   return [get_property $path slack]
 }
 # Tries the masters in turn on the driver of the net of pin until the net is
@@ -148,6 +137,128 @@ proc ::eco_drive_net {pin masters target keep_best} {
   return $kept
 }
 
+# Gives the cells of hold paths under the margin slower flavours of their
+# size, worst endpoint first and from the endpoint back, until the endpoint
+# has the margin or its path's cells have none left; a change that brings
+# setup at the loaded corners under floor is taken back. Only the data path
+# counts: cells ahead of the path's startpoint (the clock tree) keep their
+# flavour. Each change is added to ::eco_swaps. Returns the number of
+# changes.
+proc ::eco_hold_flavours {margin floor corner} {
+  set swaps 0
+  set tried [dict create]
+  while {1} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                         -slack_max $margin -group_path_count 500] {
+      if {![dict exists $tried [get_full_name [get_property $candidate endpoint]]]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} {
+      break
+    }
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    dict set tried $name 1
+    set start [get_property $path slack]
+    # The cells that drive the data path, from the endpoint back
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set started 0
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name $pin] eq $startpoint} {
+        set started 1
+      }
+      if {$started && [get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        if {[lsearch -exact $cells $inst] < 0} {
+          set cells [linsert $cells 0 $inst]
+        }
+      }
+    }
+    foreach inst $cells {
+      set before [get_property $inst ref_name]
+      set kept $before
+      foreach master [::eco_flavours $before slower] {
+        replace_cell $inst $master
+        if {[sta::worst_slack -max] < $floor} {
+          break
+        }
+        set kept $master
+        if {[::eco_endpoint_hold $endpoint $corner] >= $margin} {
+          break
+        }
+      }
+      replace_cell $inst $kept
+      if {$kept ne $before} {
+        incr swaps
+        lappend ::eco_swaps [get_full_name $inst] $kept
+        puts [format "eco: hold at %s, cell %s from %s to %s" $name [get_full_name $inst] $before $kept]
+      }
+      if {[::eco_endpoint_hold $endpoint $corner] >= $margin} {
+        break
+      }
+    }
+    set end [::eco_endpoint_hold $endpoint $corner]
+    puts [format "eco: hold at %s from %.1f to %.1f ps%s" $name $start $end \
+      [expr {$end < $margin ? ", short of the margin: no slower flavour left on its data path" : ""}]]
+  }
+  return $swaps
+}
+
+set ::eco_swaps {}
+
+# HOLD SESSIONS
+# With ECO_HOLD_SESSIONS set (mode:corner items), hold is judged in sessions
+# of their own, each with one corner's libraries and one mode's SDC from
+# ECO_MODE_SDCS, since with both corners loaded a generated clock takes the
+# slow corner's latency at the fast one too. Each session reads the last
+# one's database and writes its flavour changes, which the main session then
+# makes in its own block.
+if {[info exists ::env(ECO_HOLD_SESSION)]} {
+  lassign [split $::env(ECO_HOLD_SESSION) :] mode corner
+  define_corners $corner
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $file
+  }
+  read_db $::env(ECO_HOLD_IN)
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The parasitics come before the SDC: its port budgets take the register
+  # of mean clock arrival as their reference, chosen when the SDC is read.
+  read_spef $::env(ECO_SPEF)
+  set ::clock_tree_built 1
+  read_sdc [dict get $::env(ECO_MODE_SDCS) $mode]
+  set_propagated_clock [all_clocks]
+  set floor [expr {min([sta::worst_slack -max], double($::env(ECO_SETUP_FLOOR_PS)))}]
+  puts [format "eco %s %s before: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  set swaps [::eco_hold_flavours [expr {double($::env(ECO_HOLD_MARGIN_PS))}] $floor $corner]
+  puts [format "eco %s %s after %d changes: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $swaps \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  write_db $::env(ECO_HOLD_OUT)
+  set file [open $::env(ECO_HOLD_OUT).swaps w]
+  puts $file $::eco_swaps
+  close $file
+  exit 0
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design eco_in.odb eco_in.sdc
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_propagated_clock [all_clocks]
+# The flow sets its dont-use list in each step; a script run on its own
+# sets it itself.
+set_dont_use $::env(DONT_USE_CELLS)
+
 ::eco_figures before
 set limit_slew [sta::max_slew_check_limit]
 set target [expr {$limit_slew * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
@@ -165,58 +276,39 @@ foreach pin [::eco_slew_violators] {
     incr swaps
   }
 }
-if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
-  set margin [expr {double($::env(ECO_HOLD_MARGIN_PS))}]
+if {$::env(ECO_HOLD_MARGIN_PS) ne "" && $::env(ECO_HOLD_SESSIONS) eq ""} {
   set floor [expr {min([sta::worst_slack -max], double($::env(ECO_SETUP_FLOOR_PS)))}]
-  set tried [dict create]
-  while {1} {
-    set path [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
-    if {$path eq "" || [get_property $path slack] >= $margin} {
-      break
+  incr swaps [::eco_hold_flavours [expr {double($::env(ECO_HOLD_MARGIN_PS))}] $floor fast]
+} elseif {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+  set setup_before [sta::worst_slack -max]
+  set hold_dir $::env(RESULTS_DIR)/hold_sessions
+  file mkdir $hold_dir
+  write_db $hold_dir/in.odb
+  set input $hold_dir/in.odb
+  foreach session $::env(ECO_HOLD_SESSIONS) {
+    set name [string map {: _} $session]
+    set log $::env(LOG_DIR)/eco_hold_$name.log
+    puts "eco: hold session $session, log $log"
+    set ::env(ECO_HOLD_SESSION) $session
+    set ::env(ECO_HOLD_IN) $input
+    set ::env(ECO_HOLD_OUT) $hold_dir/$name.odb
+    exec openroad -exit -no_init -threads [expr {$::env(NUM_CORES)}] [info script] >& $log
+    unset ::env(ECO_HOLD_SESSION)
+    foreach line [split [exec grep {^eco } $log] \n] {
+      puts $line
     }
-    set endpoint [get_property $path endpoint]
-    set name [get_full_name $endpoint]
-    if {[dict exists $tried $name]} {
-      puts [format "eco: hold at %s stays at %.1f ps: no flavour of the path's cells reaches %.1f ps" \
-        $name [get_property $path slack] $margin]
-      break
+    set file [open $hold_dir/$name.odb.swaps]
+    set changes [string trim [read $file]]
+    close $file
+    foreach {inst master} $changes {
+      replace_cell [get_cells $inst] $master
+      incr swaps
     }
-    dict set tried $name 1
-    set start [get_property $path slack]
-    # The cells that drive the path, from the endpoint back
-    set cells {}
-    foreach point [lreverse [get_property $path points]] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "output"} {
-        set inst [get_cells -of_objects $pin]
-        if {[lsearch -exact $cells $inst] < 0} {
-          lappend cells $inst
-        }
-      }
-    }
-    foreach inst $cells {
-      set before [get_property $inst ref_name]
-      set kept $before
-      foreach master [::eco_flavours $before slower] {
-        replace_cell $inst $master
-        if {[sta::worst_slack -max] < $floor} {
-          break
-        }
-        set kept $master
-        if {[::eco_endpoint_hold $endpoint] >= $margin} {
-          break
-        }
-      }
-      replace_cell $inst $kept
-      if {$kept ne $before} {
-        incr swaps
-        puts [format "eco: hold at %s, cell %s from %s to %s" $name [get_full_name $inst] $before $kept]
-      }
-      if {[::eco_endpoint_hold $endpoint] >= $margin} {
-        break
-      }
-    }
-    puts [format "eco: hold at %s from %.1f to %.1f ps" $name $start [::eco_endpoint_hold $endpoint]]
+    set input $hold_dir/$name.odb
+  }
+  # The sessions judged setup at their own corner; here it is judged at both
+  if {[sta::worst_slack -max] < min($setup_before, double($::env(ECO_SETUP_FLOOR_PS)))} {
+    error [format "eco: setup WNS %.1f ps after the hold sessions, under the floor" [sta::worst_slack -max]]
   }
 }
 ::eco_figures flavours
@@ -232,7 +324,11 @@ if {$::env(ECO_CLOCK_SLEW_PS) ne ""} {
   }
 }
 set left_slew [llength [::eco_slew_violators]]
-set left_hold [expr {$::env(ECO_HOLD_MARGIN_PS) ne "" && [sta::worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN_PS)}]
+# Hold judged in sessions is not repaired by the second pass, whose session
+# holds both corners, so it does not call for one; the sessions' lines say
+# what they left.
+set left_hold [expr {$::env(ECO_HOLD_MARGIN_PS) ne "" && $::env(ECO_HOLD_SESSIONS) eq ""
+  && [sta::worst_slack -corner fast -min] < $::env(ECO_HOLD_MARGIN_PS)}]
 # The kit sets no fanout limit, and OpenSTA's fanout count crashes without one
 set left_other [sta::max_capacitance_violation_count]
 puts "eco: first pass made $swaps flavour changes; left: $late_clock_pins clock pins, $left_slew slew pins,\
@@ -303,7 +399,7 @@ foreach pin [::eco_slew_violators] {
     ::eco_drive_net $pin [::eco_stronger [get_property [get_cells -of_objects $driver] ref_name]] $target 1
   }
 }
-if {$::env(ECO_HOLD_MARGIN_PS) ne ""} {
+if {$::env(ECO_HOLD_MARGIN_PS) ne "" && $::env(ECO_HOLD_SESSIONS) eq ""} {
   # Hold repair may use the cells of ECO_HOLD_CELLS, as in the flow's own
   if {$::env(ECO_HOLD_CELLS) ne ""} {
     unset_dont_use [get_lib_cells $::env(ECO_HOLD_CELLS)]

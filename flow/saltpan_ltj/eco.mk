@@ -5,14 +5,21 @@ include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
 # slew is repaired 5% under the limit on the routed parasitics. On
 # top 10 the flow's extraction and sign-off's read the same 337.1 ps at the
 # worst pin, an m_axi_araddr port buffer, where global route had estimated
-# under 240 ps. Hold is not repaired here: with both corners loaded the flow
-# misreads ctrl_clk's latency, and hold_modes.tcl repairs each mode at the
-# fast corner before routing. The clock pins met their limit, and the top's
-# tree is not touched.
+# under 240 ps. The clock pins met their limit, and the top's tree is not
+# touched.
+#
+# Hold is mended by flavour only, in sessions of one mode and one corner
+# each, since with both corners loaded ctrl_clk takes the slow latency at the
+# fast corner too (hold_modes.tcl repairs the same way before routing). On
+# top 11 sign-off found shift-mode hold at FF 1.9 ps short on two
+# AXI4-Lite address inputs into u_csr, and flat timing 8.2 ps short at the
+# slow corner on the same paths; the margin is the flow's hold margin.
 export ECO_CLOCK_SLEW_PS =
 export ECO_CLOCK_BUFFER =
 export ECO_SLEW_MARGIN = 5
-export ECO_HOLD_MARGIN_PS =
+export ECO_HOLD_MARGIN_PS = 10
 export ECO_HOLD_CELLS =
+export ECO_HOLD_SESSIONS = shift:slow shift:fast func:slow func:fast
+export ECO_MODE_SDCS = shift $(SALTPAN_ROOT)/constraints/saltpan_ltj.shift.sdc func $(SDC_FILE)
 export ECO_ROUTE_TRIES = 4
 export ECO_SETUP_FLOOR_PS = 10
