@@ -15,9 +15,11 @@ registers are specified in the interface note, the physical plan in the two
 floorplan notes, and the partition's budgets in the constraints note.
 Each figure names the run that made it. For the partition that is engine 8
 (the partition on its locked outline of 141.264 x 197.10 um), whose sign-off
-run said SIGNOFF PASS. For the top it is top 10, built on engine 8's views,
-which is routed to GDS but not signed off. The open items of the top are
-listed at the end.
+run said SIGNOFF PASS, after its ECO. For the top it is top 11, built on the
+views of engine 8 after its ECO, which is routed to GDS and signed off but
+for one item; figures marked top 10 come from the top before it, built on
+views without the partition's input slew limits. The open items of the top
+are listed at the end.
 
 Ports and pin sides
 -------------------
@@ -164,7 +166,7 @@ AXI4-Lite master runs on that clock:
   ``ctrl_rst_n``, and must apply ``ctrl_rst_n`` after scan, which leaves the
   divider in any state.
 
-.. list-table:: Clock figures, top 10 with the engine 8 partition, sign-off parasitics
+.. list-table:: Clock figures, top 11 with the engine 8 partition, sign-off parasitics
    :header-rows: 1
 
    * - figure
@@ -172,31 +174,32 @@ AXI4-Lite master runs on that clock:
      - FF
      - limit
    * - spread of the four tap arrivals
-     - 11.1 ps
-     - 10.0 ps
+     - 6.7 ps
+     - 6.1 ps
      - 20 ps
    * - ``clk`` insertion, both levels
-     - 458.6 ps
-     - 323.4 ps
+     - 460.0 ps
+     - 324.9 ps
      - 600 ps
    * - ``ctrl_clk`` insertion
-     - 476.7 ps
-     - 292.5 ps
+     - 475.0 ps
+     - 293.8 ps
      - 715 ps
    * - ``clk`` skew across both levels
-     - 67.9 ps
-     - 67.2 ps
+     - 63.6 ps
+     - 63.6 ps
      - 100 ps
    * - ``clk`` and ``ctrl_clk`` together
-     - 86.0 ps
-     - 67.2 ps
+     - 78.7 ps
+     - 63.6 ps
      - 100 ps
 
-The figures are from ``make own-checks`` (``runs/own_checks.rst``), which
-reads every register of both levels. At SS the earliest and the latest
-leaves both lie in the partitions, so the skew is the partition's own spread
-behind its pin (56.8 ps) plus the tap spread. ``make top-htree-report``,
-which sees the partition only through its view, reads 97.7 ps at SS.
+The figures are from ``make own-checks`` on top 11, which reads every
+register of both levels. At SS the earliest and the latest leaves both lie
+in the partitions, so the skew is the partition's own spread behind its pin
+(56.9 ps) plus the tap spread. On top 10 the same check read 67.9 ps
+(86.0 ps with ``ctrl_clk``) at SS, and ``make top-htree-report``, which sees
+the partition only through its view, 97.7 ps.
 
 Resets
 ------
@@ -461,11 +464,12 @@ The top's models leave out the generated clock ``ctrl_clk`` and time its
 registers, the AXI4-Lite port and ``irq`` included, from ``clk``.
 
 The partition's LEF and Liberty views are written from the same final files
-of engine 8 that top 10 was built on (``make top-engine-views``) and that
-engine 8 was signed off on. These are the files of engine 8's main run. Its
-ECO stage found one hold endpoint at FF on its margin and added one hold
-buffer, but its second detailed route was stopped, so that buffer is in no
-view.
+of engine 8 after its ECO (one flop changed from LVT to RVT, no wire
+moved) that top 11 was built on (``make top-engine-views``) and that the
+partition was signed off on. Every input pin of the partition's models
+carries ``max_transition`` of 320 ps, the limit of the port buffer that the
+pin drives inside: a chip that reaches a partition's pin directly must meet
+it at every corner.
 
 Estimates
 ---------
@@ -493,16 +497,13 @@ Some figures rest on models that are not exact, and are estimates:
 Open at the top
 ---------------
 
-Top 10 is routed to GDS. Its sign-off run (``signoff run
-signoff/saltpan_ltj.toml --record``) met setup and hold in both modes at SS,
-TT and FF (setup +31.9 ps at SS, hold +8.7 ps in ``func`` and +3.3 ps in
-``shift`` at FF), clock slew, IR drop, power, routing, DRC and LVS, and
-said SIGNOFF FAIL on one item, which stands in ``signoff/pending`` with its
-figure:
+Top 11 is routed to GDS. Its sign-off run met setup in both modes at SS, TT
+and FF (+46.3 ps at SS), hold in ``func`` (+10.0 ps at FF) and in ``shift``
+at SS and TT, signal and clock slew, IR drop, power, routing, DRC and LVS.
+One item stands in ``signoff/pending`` with its figure:
 
-- signal slew at SS on 3 pins, worst 337.1 ps against 320 ps, on the
-  ``m_axi_araddr`` port buffers at the west edge, in ``func`` and in
-  ``shift``. The top has no ECO stage on its routed SPEF yet, which is the
-  fix.
-
-Mutants were not part of that run.
+- hold in ``shift`` at FF on 2 endpoints, 1.9 ps and 0.4 ps short:
+  ``s_axil_awaddr[3]`` and ``[2]`` into the D pins of
+  ``u_csr.aw_word_q[1:0]``, scan flops whose scan enable is 1 in shift.
+  Every cell on the paths is RVT already; the fix is a delay cell on each
+  (``runs/saltpan_ltj_top11.rst``).

@@ -100,6 +100,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 7,122
      - :doc:`ltj_engine_route8`
+   * - engine 8 ECO
+     - ``ltj_engine``, engine 8's routed database
+     - flavour ECO (one flop LVT to RVT, no routing), SIGNOFF PASS
+     - +18.0 (signoff)
+     - 0
+     - +6.4 ps at FF (signoff)
+     - none
+     - no routing changed, DRC pass
+     - 7,122
+     - :doc:`eco_routed`
    * - top 3
      - ``saltpan_ltj``, old RTL
      - placement
@@ -180,6 +190,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 5,381 (global route)
      - :doc:`saltpan_ltj_closure`
+   * - top 11
+     - ``saltpan_ltj``, engine 8 ECO's views with input slew limits
+     - GDS, flavour ECO (17 changes, no routing) and sign-off (open: shift hold at FF, 2 endpoints)
+     - +46.3 (signoff)
+     - 0
+     - +10.0 ps func, -1.9 ps shift at FF (signoff)
+     - none
+     - 0 router violations, DRC pass
+     - 5,462 (final)
+     - :doc:`saltpan_ltj_top11`
    * - bench
      - both
      - RTL simulation

@@ -10,31 +10,33 @@ floorplan, power-grid and scan scripts, and the run records.
 
 <img src="runs/saltpan_ltj_route.png" width="300"> <img src="runs/ltj_engine_route.png" width="150">
 
-The routed top (left, top 10, with the thermal-sensor keep-out in red) and
-the routed partition (right, engine 8), from the flow's final report.
+The routed top (left, top 11, with the thermal-sensor keep-out in red) and
+the routed partition (right, engine 8), from the flow's pictures of the
+final databases.
 
 ## Targets and results
 
-Figures come from engine 8 and top 10, both built from the files of the
-commit that added this table, with `signoff` on each level and our own
-scripts on the final layouts (SS is 0.63 V and 100 C, FF 0.77 V and 0 C).
+Figures come from engine 8 after its ECO and top 11, built from the files
+of commit a1a5c09 (the flow has not changed since), with `signoff` on each
+level and our own scripts on the final layouts (SS is 0.63 V and 100 C, FF
+0.77 V and 0 C).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, triangle listing | at least 150 probes per kcycle and context | 166.3 | bench `+test=workload` |
 | partition size | 26,000 cells estimated, limit 52,000 | 43,208 after synthesis, 48,973 routed (8 contexts) | engine 8 |
 | partition outline | 27,289 to 28,324 um2, 53% and 1.4:1 | 141.264 x 197.10 um (27,843 um2), 52.7% of the core | engine 8, [record](runs/ltj_engine_route8.rst) |
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +18.0 ps at SS, hold +6.0 ps at FF, IR 0.45%, clock slew 50.8 ps | engine 8 |
-| top setup and hold, signoff | 800 MHz, every mode | setup and hold met at SS, TT and FF in func and shift | top 10, [record](runs/saltpan_ltj_closure.rst) |
-| top signal slew, signoff | 320 ps at SS | 3 pins over, worst 337.1 ps (`m_axi_araddr` port buffers), open | top 10 |
-| top clock slew, signoff | 60 ps at TT | met | top 10 |
-| static IR drop, top | 2% | 1.28% on VDD, 1.33% on VSS, bumps as the sources on both rails | top 10 |
-| top DRC, LVS, routing | clean | pass (sign-off samples 320 of 1,599 windows), pass, pass | top 10 |
-| flat timing, routed levels | no violation | met in func and shift at both corners: setup +31.9 ps at slow, hold +6.5 ps at fast | top 10 and engine 8, [record](runs/flat_timing.rst) |
-| tap spread, insertion, skew across levels | 20 ps, 600 ps (715 on `ctrl_clk`), 100 ps | 11.1 ps, 458.6 ps (476.7 ps), 67.9 ps on `clk` and 86.0 ps with `ctrl_clk` at SS | `make own-checks`, [record](runs/own_checks.rst) |
+| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +18.0 ps at SS, hold +6.4 ps at FF, IR 0.45%, clock slew 50.8 ps | engine 8 ECO, [record](runs/eco_routed.rst) |
+| top setup and hold, signoff | 800 MHz, every mode | setup +46.3 ps at SS; hold met in func (+10.0 ps at FF) and in shift at SS and TT; shift at FF 1.9 ps short on 2 endpoints, open | top 11, [record](runs/saltpan_ltj_top11.rst) |
+| top signal slew, signoff | 320 ps at SS, now with the partition's input pins limited too | met | top 11 |
+| top clock slew, signoff | 60 ps at TT | 58.4 ps | top 11 |
+| static IR drop, top | 2% | 1.30%, bumps as the sources on both rails | top 11 |
+| top DRC, LVS, routing | clean | pass (sign-off samples 320 of 1,599 windows), pass, pass | top 11 |
+| flat timing, routed levels | no violation | setup +46.3 ps at slow; hold +11.6 ps slow func, +6.5 ps fast func, +4.5 ps fast shift; slow shift 8.2 ps short on 3 AXI4-Lite inputs, a listed miss | top 11 and engine 8 ECO, [record](runs/saltpan_ltj_top11.rst) |
+| tap spread, insertion, skew across levels | 20 ps, 600 ps (715 on `ctrl_clk`), 100 ps | 6.7 ps, 460.0 ps (475.0 ps), 63.6 ps on `clk` and 78.7 ps with `ctrl_clk` at SS | `make own-checks` |
 | partition insertion and skew | 600 ps, 100 ps | 302.4 ps, 56.9 ps at SS | `make own-checks` |
-| SLVT share, hold buffers | at most 35%, at most 10% of cell area | assembled top 12.3%, 6.6%; partition 13.2%, 7.4% | `make own-checks` |
-| top size | 14,000 cells estimated, limit 28,000 | 29,824 after synthesis, 33,912 at global route (corrected estimate 33,000; the `size` check allows 1.5 times the limit) | top 10 |
+| SLVT share, hold buffers | at most 35%, at most 10% of cell area | assembled top 12.2%, 6.5%; partition 13.2%, 7.4% | `make own-checks` |
+| top size | 14,000 cells estimated, limit 28,000 | 29,824 after synthesis, 34,754 routed (corrected estimate 33,000; the `size` check allows 1.5 times the limit) | top 11 |
 | mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 | [record](runs/mutants.rst) |
 | coverage | 90% of lines and branches | partition 99.1% and 97.5% | engine 8 |
 
@@ -44,29 +46,35 @@ The design is not signed off.
 
 Closed:
 
-- The partition signs off on its locked outline (engine 8, SIGNOFF PASS,
-  recorded in `runs/signoff.csv`).
-- Top 10 meets setup and hold in every mode and corner, the clock slew
-  limit and the skew across both levels, and routes to 0 violations in
-  39 minutes.
-- Flat timing of the routed levels passes in both modes at both corners,
-  and every own script passes on the final layouts: clock tree, cell mix,
-  floorplan with the keep-out read against routed wires, scan flush and the
-  four-state check of the final netlists.
+- The partition signs off on its locked outline (engine 8 after its ECO,
+  SIGNOFF PASS, recorded in `runs/signoff.csv`).
+- The ECO stage of both levels works on the routed database: Vt flavours of
+  the same size first, which need no routing. The partition's ECO no longer
+  costs a second detailed route (one flop from LVT to RVT for its one hold
+  endpoint on the margin), and the top's mended its slew pin the same way.
+- The partition's timing views now limit the slew at every input pin
+  (320 ps). Top 10 had 346 partition pins over it, up to 864.9 ps, which
+  neither the flow nor sign-off judged; top 11 meets it.
+- Top 11 meets setup in every mode and corner, signal and clock slew, IR
+  drop, DRC, LVS and routing, and routes to 0 violations in 37 minutes.
+- Every own script passes on the final layouts: clock tree, cell mix,
+  floorplan with the keep-out read against routed wires, scan flush of both
+  levels and the four-state check of the final netlists.
 
 Open (each in `signoff/pending` where sign-off judges it):
 
-- Signal slew at the top: 3 pins over 320 ps at SS, worst 337.1 ps, on the
-  `m_axi_araddr` port buffers, whose wires came out about 40% slower than
-  the global-route estimate. The top needs an ECO stage judged on its routed
-  parasitics, like the partition's.
-- The partition's ECO stage found one endpoint at 6.0 ps against its 6 ps
-  hold margin at FF and started a second detailed route, which was stopped
-  to keep the session's time; engine 8's base files stand, and `make
-  engine-eco` runs the stage again. An ECO route on the routed database is
-  the next step.
-- `make signoff` has not been run whole from a clean checkout, so there is
-  no release yet.
+- Top hold in shift mode at FF: 1.9 ps and 0.4 ps short on
+  `s_axil_awaddr[3]` and `[2]` into `u_csr.aw_word_q[1:0]`, the D pins of
+  scan flops whose scan enable is 1 in shift. Every cell on these paths is
+  RVT already, so the flavour pass cannot mend them; the fix is a delay cell
+  on each through the ECO's routed pass.
+- Flat timing misses hold at slow in shift by 8.2 ps on the same AXI4-Lite
+  inputs. It reads the port budget from the register of mean arrival over
+  both levels (a partition register), sign-off from the top's own, 14.8 ps
+  later. The same delay cells mend both.
+- The release: `make signoff` has not run whole from a clean checkout. Its
+  estimate on this machine is about 5 h 30 min, most of it the partition's
+  detailed route (1 h 56 min on 8 threads).
 
 RTL is frozen (the specification, section RTL freeze). The one change since
 the freeze registers the AXI4-Lite read address, for the setup miss that
