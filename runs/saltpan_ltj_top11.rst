@@ -60,6 +60,51 @@ register 45 ps earlier at FF than sign-off's and read +14.1 ps where
 sign-off reads -1.9 ps. With the SPEF read first, a probe gave -1.9 ps on
 the same path, equal to sign-off to the tenth of a picosecond.
 
+Sign-off of top 11
+------------------
+
+``signoff run signoff/saltpan_ltj.toml --record -j 12``, after the
+partition's own run on its final GDS (``SIGNOFF PASS ltj_engine: 28
+passed``)::
+
+    OPEN  slack        35 of 36 items passed, 74 s
+            fail hold/shift/FF: -0.001884 ns (at least 0), s_axil_awaddr[3] to u_csr.aw_word_q[1]$_DFFE_PP_/D; 2 of 17991 endpoints miss, by 0.002317 ns in all
+    SIGNOFF OPEN saltpan_ltj (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top 10
+     - top 11
+   * - setup, SS
+     - +31.9 ps
+     - +46.3 ps
+   * - hold, func, FF
+     - +8.7 ps
+     - +10.0 ps
+   * - hold, shift, FF
+     - +3.3 ps
+     - -1.9 ps (2 endpoints)
+   * - signal slew, SS
+     - 3 pins over, 337.1 ps
+     - met, with the partition's input pins judged too
+   * - clock slew, TT (limit 60 ps)
+     - met
+     - 58.4 ps
+   * - IR drop
+     - 1.28% VDD, 1.33% VSS
+     - 1.30%
+   * - cell area
+     - 5,389.7 um2
+     - 5,462.0 um2
+
+DRC (320 of 1,599 windows), LVS, routing, gate-level simulation (24 of 24),
+equivalence, coverage and mutants (26 of 30, 19 of 20) passed in the same
+run. An earlier run on the same layout failed ``levels``, because the
+partition's ECO had written its GDS again after the partition's sign-off
+run; the partition's run was repeated on the new file.
+
 Flat timing of top 11 with engine 8
 -----------------------------------
 
