@@ -33,9 +33,17 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The flow sets SALTPAN_PORT_HOLD_MARGIN to repair the input paths for more
+# hold than sign-off asks, since the estimate before routing reads them
+# longer than extraction does. Sign-off reads 0.
+set port_hold 0
+if {[info exists ::env(SALTPAN_PORT_HOLD_MARGIN)]} {
+  set port_hold $::env(SALTPAN_PORT_HOLD_MARGIN)
+}
+
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_input_delay {*}$outside -max 2500 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min [expr {-$port_hold}] $inputs
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -23,3 +23,6 @@ export ECO_HOLD_SESSIONS = shift:slow shift:fast func:slow func:fast
 export ECO_MODE_SDCS = shift $(SALTPAN_ROOT)/constraints/saltpan_ltj.shift.sdc func $(SDC_FILE)
 export ECO_ROUTE_TRIES = 4
 export ECO_SETUP_FLOOR_PS = 10
+
+# The ECO judges the ports as sign-off does, without the flow's extra hold.
+export SALTPAN_PORT_HOLD_MARGIN = 0

@@ -16,6 +16,15 @@ export HTREE_GATE_SINKS = 192
 export ENGINE_VIEWS
 export PRE_CTS_TCL = $(SALTPAN_FLOW_DIR)/htree.tcl
 
+# Shift-mode hold at the inputs is repaired for this much more (ps) than the
+# other paths (constraints/saltpan_ltj.shift.sdc). On top 11 the estimate
+# after the tree read s_axil_awaddr[3] into u_csr.aw_word_q[1] at +13.2 ps at
+# the fast corner, and sign-off's extraction at -1.9 ps. Extracted, the data
+# came 18.0 ps sooner (the budget's reference register 6.7 ps, the driving
+# cell into the port's wire 7.7 ps, the input buffer 3.6 ps) and the capture
+# clock 3.0 ps sooner. 13 input paths read under 25 ps in that estimate.
+export SALTPAN_PORT_HOLD_MARGIN = 15
+
 # Port budgets follow the built tree, so the SDC is read again before repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SALTPAN_SDC = $(SDC_FILE)
