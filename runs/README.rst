@@ -200,6 +200,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 5,462 (final)
      - :doc:`saltpan_ltj_top11`
+   * - top 12
+     - ``saltpan_ltj``, as top 11 with 15 ps more shift hold at the inputs, 6 threads
+     - GDS, flavour ECO (18 changes, no routing); sign-off of slack, clocks, electrical and IR only
+     - +33.4 (signoff)
+     - 0
+     - +10.0 ps in both modes at FF (signoff)
+     - none
+     - 0 router violations, DRC not run
+     - not read
+     - :doc:`saltpan_ltj_top12`
    * - bench
      - both
      - RTL simulation

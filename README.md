@@ -61,20 +61,22 @@ Closed:
   floorplan with the keep-out read against routed wires, scan flush of both
   levels and the four-state check of the final netlists.
 
-Open (each in `signoff/pending` where sign-off judges it):
+- Top 12 (the flow of commit cdaf8fb, 6 threads) meets the shift-mode hold
+  that top 11 missed at FF, and flat timing passes in both modes at both
+  corners on it. The shift SDC now asks the inputs for 15 ps more hold in
+  the flow, since the estimate after the tree read them 15.1 ps longer than
+  extraction ([record](runs/saltpan_ltj_top12.rst)). `signoff/pending` is
+  empty.
 
-- Top hold in shift mode at FF: 1.9 ps and 0.4 ps short on
-  `s_axil_awaddr[3]` and `[2]` into `u_csr.aw_word_q[1:0]`, the D pins of
-  scan flops whose scan enable is 1 in shift. Every cell on these paths is
-  RVT already, so the flavour pass cannot mend them; the fix is a delay cell
-  on each through the ECO's routed pass.
-- Flat timing misses hold at slow in shift by 8.2 ps on the same AXI4-Lite
-  inputs. It reads the port budget from the register of mean arrival over
-  both levels (a partition register), sign-off from the top's own, 14.8 ps
-  later. The same delay cells mend both.
-- The release: `make signoff` has not run whole from a clean checkout. Its
-  estimate on this machine is about 5 h 30 min, most of it the partition's
-  detailed route (1 h 56 min on 8 threads).
+Open:
+
+- The release: `make signoff SIGNOFF_FLAGS=--release` runs on a clean
+  clone of this flow; until its record lands, the table above gives top 11
+  and engine 8, and the top has had only the slack, clocks, electrical and
+  IR checks on top 12.
+- Build time: the estimate on this machine is about 5 h 30 min, most of it
+  the partition's detailed route (1 h 56 min on 8 threads), against the
+  aim of well under five hours.
 
 RTL is frozen (the specification, section RTL freeze). The one change since
 the freeze registers the AXI4-Lite read address, for the setup miss that
