@@ -304,13 +304,12 @@ The top's sign-off times each port path whole, with the partition's side
 taken from its Liberty view. A path can therefore pass there while its top
 side uses part of the partition's margin, and no check judges the top's side
 against the budget alone. Flat timing across both levels (``make
-flat-timing``) times both sides on their extracted parasitics. On top 11
-with the engine 8 partition after its ECO it met setup in both modes at
-both corners (+46.3 ps at slow) and hold in ``func`` at both corners
-(+11.6 ps at slow, +6.5 ps at fast, inside a partition) and in ``shift`` at
-fast (+4.5 ps). Hold in ``shift`` at slow misses by 8.2 ps on AXI4-Lite
-address inputs of the top, the paths that sign-off also finds short at FF.
-The worst hold across the partition edge at fast is +10.9 ps, a result
-path from ``u_engine2`` into a landing entry of the merger, and the worst
-into a partition is +60.5 ps (``runs/saltpan_ltj_top11.rst``; top 10 in
-``runs/flat_timing.rst``).
+flat-timing``) times both sides on their extracted parasitics. In the
+release run (``runs/release.rst``) it met setup in both modes at both
+corners (+33.4 ps at slow) and hold in both modes at both corners (+14.2 ps
+in ``func`` and +14.8 ps in ``shift`` at slow, +6.5 ps in each at fast,
+inside a partition). The worst hold across the partition edge at fast is
++12.2 ps, a result path from ``u_engine2`` into a landing entry of the
+merger, and the worst into a partition is +61.0 ps. On top 11 hold in
+``shift`` at slow had missed by 8.2 ps on AXI4-Lite address inputs of the
+top (``runs/saltpan_ltj_top11.rst``; top 10 in ``runs/flat_timing.rst``).

@@ -15,11 +15,12 @@ registers are specified in the interface note, the physical plan in the two
 floorplan notes, and the partition's budgets in the constraints note.
 Each figure names the run that made it. For the partition that is engine 8
 (the partition on its locked outline of 141.264 x 197.10 um), whose sign-off
-run said SIGNOFF PASS, after its ECO. For the top it is top 11, built on the
-views of engine 8 after its ECO, which is routed to GDS and signed off but
-for one item; figures marked top 10 come from the top before it, built on
-views without the partition's input slew limits. The open items of the top
-are listed at the end.
+run said SIGNOFF PASS, after its ECO; the release run repeated it exactly.
+For the top it is the release run (``runs/release.rst``), where both levels
+said SIGNOFF PASS with the release bars, or top 11 where so marked, the top
+before the last fix to shift-mode hold; figures marked top 10 come from the
+top before that, built on views without the partition's input slew limits.
+The sign-off summary of the top is at the end.
 
 Ports and pin sides
 -------------------
@@ -166,7 +167,7 @@ AXI4-Lite master runs on that clock:
   ``ctrl_rst_n``, and must apply ``ctrl_rst_n`` after scan, which leaves the
   divider in any state.
 
-.. list-table:: Clock figures, top 11 with the engine 8 partition, sign-off parasitics
+.. list-table:: Clock figures, release run, sign-off parasitics
    :header-rows: 1
 
    * - figure
@@ -174,31 +175,33 @@ AXI4-Lite master runs on that clock:
      - FF
      - limit
    * - spread of the four tap arrivals
-     - 6.7 ps
-     - 6.1 ps
+     - 7.1 ps
+     - 6.9 ps
      - 20 ps
    * - ``clk`` insertion, both levels
-     - 460.0 ps
-     - 324.9 ps
+     - 459.3 ps
+     - 324.4 ps
      - 600 ps
    * - ``ctrl_clk`` insertion
-     - 475.0 ps
-     - 293.8 ps
+     - 476.0 ps
+     - 294.2 ps
      - 715 ps
    * - ``clk`` skew across both levels
-     - 63.6 ps
-     - 63.6 ps
+     - 64.5 ps
+     - 64.8 ps
      - 100 ps
    * - ``clk`` and ``ctrl_clk`` together
-     - 78.7 ps
-     - 63.6 ps
+     - 81.2 ps
+     - 64.8 ps
      - 100 ps
 
-The figures are from ``make own-checks`` on top 11, which reads every
-register of both levels. At SS the earliest and the latest leaves both lie
-in the partitions, so the skew is the partition's own spread behind its pin
-(56.9 ps) plus the tap spread. On top 10 the same check read 67.9 ps
-(86.0 ps with ``ctrl_clk``) at SS, and ``make top-htree-report``, which sees
+The figures are from ``make own-checks`` in the release run, which reads
+every register of both levels. At SS the earliest leaf lies in a partition
+(``u_engine0``, 394.8 ps) and the latest is one of the top's own registers
+(459.3 ps), 0.6 ps after the latest partition leaf; the skew is close to the
+partition's own spread behind its pin (56.8 ps) plus the tap spread. On
+top 11 the same check read 63.6 ps (78.7 ps with ``ctrl_clk``) at SS; on
+top 10 it read 67.9 ps (86.0 ps), and ``make top-htree-report``, which sees
 the partition only through its view, 97.7 ps.
 
 Resets
@@ -494,16 +497,14 @@ Some figures rest on models that are not exact, and are estimates:
   note) is a plan figure. The 256.5 mW of top 10 above replaces it, with the
   SRAM power as its own estimate.
 
-Open at the top
----------------
+Sign-off of the top
+-------------------
 
-Top 11 is routed to GDS. Its sign-off run met setup in both modes at SS, TT
-and FF (+46.3 ps at SS), hold in ``func`` (+10.0 ps at FF) and in ``shift``
-at SS and TT, signal and clock slew, IR drop, power, routing, DRC and LVS.
-One item stands in ``signoff/pending`` with its figure:
-
-- hold in ``shift`` at FF on 2 endpoints, 1.9 ps and 0.4 ps short:
-  ``s_axil_awaddr[3]`` and ``[2]`` into the D pins of
-  ``u_csr.aw_word_q[1:0]``, scan flops whose scan enable is 1 in shift.
-  Every cell on the paths is RVT already; the fix is a delay cell on each
-  (``runs/saltpan_ltj_top11.rst``).
+In the release run the top said SIGNOFF PASS with the release bars (29
+checks, nothing pending): setup +33.4 ps at SS, hold +10.0 ps at FF in
+``func`` and ``shift``, clock slew 56.4 ps at TT, IR drop 1.33%, and signal
+slew, power, routing, DRC and LVS met. Flat timing of both routed levels
+met setup and hold in both modes at both corners. Top 11 had missed hold in
+``shift`` at FF by 1.9 ps on ``s_axil_awaddr[3]`` into ``u_csr``; the shift
+SDC now asks the inputs for 15 ps more hold in the flow
+(``runs/saltpan_ltj_top12.rst``).

@@ -210,6 +210,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC not run
      - not read
      - :doc:`saltpan_ltj_top12`
+   * - release 1.0
+     - both levels, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone (flow of cdaf8fb)
+     - GDS of both, sign-off with the release bars: SIGNOFF PASS on both; own scripts and hand-off pass; 4 h 42 min
+     - +18.0 partition, +33.4 top (signoff)
+     - 0
+     - +6.4 ps partition, +10.0 ps top, at FF (signoff)
+     - none
+     - 0 router violations, DRC pass
+     - 7,122.2 partition, 5,463.7 top (final)
+     - :doc:`release`
    * - bench
      - both
      - RTL simulation

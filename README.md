@@ -10,73 +10,62 @@ floorplan, power-grid and scan scripts, and the run records.
 
 <img src="runs/saltpan_ltj_route.png" width="300"> <img src="runs/ltj_engine_route.png" width="150">
 
-The routed top (left, top 11, with the thermal-sensor keep-out in red) and
-the routed partition (right, engine 8), from the flow's pictures of the
-final databases.
+The routed top (left, with the thermal-sensor keep-out in red) from the
+release run's final database, and the routed partition (right) from engine
+8's, which the release repeated exactly; both are the flow's pictures.
 
 ## Targets and results
 
-Figures come from engine 8 after its ECO and top 11, built from the files
-of commit a1a5c09 (the flow has not changed since), with `signoff` on each
-level and our own scripts on the final layouts (SS is 0.63 V and 100 C, FF
-0.77 V and 0 C).
+Figures come from the release run: `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone at commit b6823eb, whose flow files are those of cdaf8fb
+([record](runs/release.rst)). `signoff` judged each level and our own
+scripts the final layouts (SS is 0.63 V and 100 C, FF 0.77 V and 0 C). The
+release's partition repeated engine 8 exactly, and its top repeated top 12.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, triangle listing | at least 150 probes per kcycle and context | 166.3 | bench `+test=workload` |
-| partition size | 26,000 cells estimated, limit 52,000 | 43,208 after synthesis, 48,973 routed (8 contexts) | engine 8 |
-| partition outline | 27,289 to 28,324 um2, 53% and 1.4:1 | 141.264 x 197.10 um (27,843 um2), 52.7% of the core | engine 8, [record](runs/ltj_engine_route8.rst) |
-| partition sign-off | SIGNOFF PASS | PASS, 28 checks: setup +18.0 ps at SS, hold +6.4 ps at FF, IR 0.45%, clock slew 50.8 ps | engine 8 ECO, [record](runs/eco_routed.rst) |
-| top setup and hold, signoff | 800 MHz, every mode | setup +46.3 ps at SS; hold met in func (+10.0 ps at FF) and in shift at SS and TT; shift at FF 1.9 ps short on 2 endpoints, open | top 11, [record](runs/saltpan_ltj_top11.rst) |
-| top signal slew, signoff | 320 ps at SS, now with the partition's input pins limited too | met | top 11 |
-| top clock slew, signoff | 60 ps at TT | 58.4 ps | top 11 |
-| static IR drop, top | 2% | 1.30%, bumps as the sources on both rails | top 11 |
-| top DRC, LVS, routing | clean | pass (sign-off samples 320 of 1,599 windows), pass, pass | top 11 |
-| flat timing, routed levels | no violation | setup +46.3 ps at slow; hold +11.6 ps slow func, +6.5 ps fast func, +4.5 ps fast shift; slow shift 8.2 ps short on 3 AXI4-Lite inputs, a listed miss | top 11 and engine 8 ECO, [record](runs/saltpan_ltj_top11.rst) |
-| tap spread, insertion, skew across levels | 20 ps, 600 ps (715 on `ctrl_clk`), 100 ps | 6.7 ps, 460.0 ps (475.0 ps), 63.6 ps on `clk` and 78.7 ps with `ctrl_clk` at SS | `make own-checks` |
-| partition insertion and skew | 600 ps, 100 ps | 302.4 ps, 56.9 ps at SS | `make own-checks` |
-| SLVT share, hold buffers | at most 35%, at most 10% of cell area | assembled top 12.2%, 6.5%; partition 13.2%, 7.4% | `make own-checks` |
-| top size | 14,000 cells estimated, limit 28,000 | 29,824 after synthesis, 34,754 routed (corrected estimate 33,000; the `size` check allows 1.5 times the limit) | top 11 |
-| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 | [record](runs/mutants.rst) |
-| coverage | 90% of lines and branches | partition 99.1% and 97.5% | engine 8 |
+| throughput, triangle listing | at least 150 probes per kcycle and context | 166.3 | release, bench `+test=workload` |
+| partition size | 26,000 cells estimated, limit 52,000 | 43,208 after synthesis, 48,973 routed (8 contexts) | release |
+| partition outline | 27,289 to 28,324 um2, 53% and 1.4:1 | 141.264 x 197.10 um (27,843 um2), 53.1% of the core in sign-off's count | release, [derivation](runs/ltj_engine_route8.rst) |
+| partition sign-off | SIGNOFF PASS | PASS with the release bars, 28 checks: setup +18.0 ps at SS, hold +6.4 ps at FF, IR 0.45%, clock slew 50.8 ps | release |
+| top sign-off | SIGNOFF PASS | PASS with the release bars, 29 checks | release |
+| top setup and hold, signoff | 800 MHz, every mode | setup +33.4 ps at SS; hold +10.0 ps at FF in func and shift | release |
+| top signal slew, signoff | 320 ps at SS, with the partition's input pins limited too | met | release |
+| top clock slew, signoff | 60 ps at TT | 56.4 ps | release |
+| static IR drop, top | 2% | 1.33%, bumps as the sources on both rails | release |
+| top DRC, LVS, routing | clean | pass (the deck ran on 320 of 1,599 windows), pass, pass | release |
+| flat timing, routed levels | no violation | setup +33.4 ps at slow; hold +14.2 ps slow func, +14.8 ps slow shift, +6.5 ps fast func and shift; across the partition edge at fast +12.2 ps out, +61.0 ps in | release, `make flat-timing` |
+| tap spread, insertion, skew across levels | 20 ps, 600 ps (715 on `ctrl_clk`), 100 ps | 7.1 ps, 459.3 ps (476.0 ps), 64.5 ps on `clk` and 81.2 ps with `ctrl_clk` at SS | release, `make own-checks` |
+| partition insertion and skew | 600 ps, 100 ps | 302.4 ps, 56.9 ps at SS | release, `make own-checks` |
+| SLVT share, hold buffers | at most 35%, at most 10% of cell area | assembled top 12.2%, 6.6%; partition 13.2%, 7.4% | release, `make own-checks` |
+| top size | 14,000 cells estimated, limit 28,000 | 29,824 after synthesis, 34,778 routed (corrected estimate 33,000; the `size` check allows 1.5 times the limit) | release |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20; partition 26 of 30 and 17 of 20 | release |
+| coverage | 90% of lines and branches | partition 99.1% and 97.5%, top 99.2% and 97.8% | release |
+| build time | well under 5 h for `make signoff` | 4 h 42 min, the partition's detailed route 1 h 56 min of it | release |
 
 ## Status
 
-The design is not signed off.
+Both levels are signed off. The release run gave `SIGNOFF PASS` on the
+partition and the top with the release bars, which fail any open item, and
+every own script passed on the final layouts: clock tree, cell mix,
+floorplan with the keep-out read against routed wires, scan flush of both
+levels, the four-state check of the final netlists, flat timing in both
+modes at both corners, and the hand-off views (`make handoff`, 23 views).
+`signoff/pending` is empty.
 
-Closed:
+Closed since the last figures:
 
-- The partition signs off on its locked outline (engine 8 after its ECO,
-  SIGNOFF PASS, recorded in `runs/signoff.csv`).
-- The ECO stage of both levels works on the routed database: Vt flavours of
-  the same size first, which need no routing. The partition's ECO no longer
-  costs a second detailed route (one flop from LVT to RVT for its one hold
-  endpoint on the margin), and the top's mended its slew pin the same way.
-- The partition's timing views now limit the slew at every input pin
-  (320 ps). Top 10 had 346 partition pins over it, up to 864.9 ps, which
-  neither the flow nor sign-off judged; top 11 meets it.
-- Top 11 meets setup in every mode and corner, signal and clock slew, IR
-  drop, DRC, LVS and routing, and routes to 0 violations in 37 minutes.
-- Every own script passes on the final layouts: clock tree, cell mix,
-  floorplan with the keep-out read against routed wires, scan flush of both
-  levels and the four-state check of the final netlists.
-
-- Top 12 (the flow of commit cdaf8fb, 6 threads) meets the shift-mode hold
-  that top 11 missed at FF, and flat timing passes in both modes at both
-  corners on it. The shift SDC now asks the inputs for 15 ps more hold in
-  the flow, since the estimate after the tree read them 15.1 ps longer than
-  extraction ([record](runs/saltpan_ltj_top12.rst)). `signoff/pending` is
-  empty.
+- Top hold in shift mode at FF, which top 11 missed by 1.9 ps on two
+  AXI4-Lite address inputs: the shift SDC asks the inputs for 15 ps more
+  hold in the flow, since the estimate after the tree read them 15.1 ps
+  longer than extraction ([record](runs/saltpan_ltj_top12.rst)). Flat
+  timing at slow in shift, 8.2 ps short on top 11, is +14.8 ps.
 
 Open:
 
-- The release: `make signoff SIGNOFF_FLAGS=--release` runs on a clean
-  clone of this flow; until its record lands, the table above gives top 11
-  and engine 8, and the top has had only the slack, clocks, electrical and
-  IR checks on top 12.
-- Build time: the estimate on this machine is about 5 h 30 min, most of it
-  the partition's detailed route (1 h 56 min on 8 threads), against the
-  aim of well under five hours.
+- Build time: 4 h 42 min is under five hours but not well under. The
+  partition's detailed route is 41% of it, about 40 minutes of which is
+  one thread on a stubborn cluster of 17 violations.
 
 RTL is frozen (the specification, section RTL freeze). The one change since
 the freeze registers the AXI4-Lite read address, for the setup miss that
