@@ -38,8 +38,11 @@ fail any open item, and every own script passes on the final layouts.
 it to compare; ``signoff lock`` in the working checkout gives ``LOCK PASS``
 (0 of 2 locked files missing or changed). The partition's ``levels`` has no
 hardened block below it. The top's ``record`` compared the run with top 11's
-figures in ``runs/signoff.csv`` and passed within its 2%; a ``signoff run
---record`` of the release's top then wrote the release's figures there.
+figures in ``runs/signoff.csv`` and passed within its 2%. A ``signoff run
+signoff/saltpan_ltj.toml --record -j 10`` on the release's top afterwards
+(``SIGNOFF PASS saltpan_ltj: 28 passed``, record not applicable in a
+recording run) wrote the release's figures there; the partition's recorded
+figures are engine 8's, which the release repeated.
 
 Time
 ----
