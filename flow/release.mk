@@ -1,20 +1,23 @@
 # SIGN-OFF OF BOTH LEVELS AND THE HAND-OFF VIEWS
 # make signoff builds the partition to its final GDS, then runs the
-# partition's sign-off beside the top's build and sign-off, then the
-# project's own scripts. Every step runs even when one before it failed; the
-# target fails at the end if any did, and build/signoff/summary.txt lists
-# each step's result. Thread counts are pinned, since the router's result
-# follows them: the partition builds on RELEASE_ENGINE_THREADS (the count
-# of engine 8), the top on RELEASE_THREADS, and the partition's sign-off
-# takes RELEASE_SIDE_THREADS beside the top's build. SIGNOFF_FLAGS is given
-# to both sign-off runs: make signoff SIGNOFF_FLAGS=--release is the release.
+# partition's sign-off beside the top's build. The top's sign-off runs beside
+# the project's own scripts, but for the clock tree check of the top, which
+# reads the top's parasitics from that sign-off and runs last. Every step
+# runs even when one before it failed; the target fails at the end if any
+# did, and build/signoff/summary.txt lists each step's result. Thread counts
+# are pinned, since the router's result follows them: the partition builds on
+# RELEASE_ENGINE_THREADS (the count of engine 8), the top on RELEASE_THREADS,
+# and the partition's sign-off takes RELEASE_SIDE_THREADS beside the top's
+# build. SIGNOFF_FLAGS is given to both sign-off runs: make signoff
+# SIGNOFF_FLAGS=--release is the release.
 RELEASE_ENGINE_THREADS ?= 8
 RELEASE_THREADS ?= 11
 RELEASE_SIDE_THREADS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 
-.PHONY: signoff signoff-engine signoff-top release-levels release-engine release-top handoff
+.PHONY: signoff signoff-engine signoff-top release-levels release-engine release-top release-top-signoff \
+  release-side handoff
 
 # $(1) step name, $(2) command
 define release_step
@@ -26,21 +29,19 @@ signoff-engine:
 	signoff run signoff/ltj_engine.toml -j $(RELEASE_SIDE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/ltj_engine
 
 signoff-top:
-	$(MAKE) top-engine-views NUM_CORES=$(RELEASE_THREADS)
-	$(MAKE) top-eco NUM_CORES=$(RELEASE_THREADS)
 	signoff run signoff/saltpan_ltj.toml -j $(RELEASE_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/saltpan_ltj
 
 release-levels: release-engine release-top
 release-engine:
 	$(call release_step,ltj_engine,$(MAKE) signoff-engine)
 release-top:
+	$(call release_step,saltpan_ltj-build,$(MAKE) top-engine-views NUM_CORES=$(RELEASE_THREADS) && $(MAKE) top-eco NUM_CORES=$(RELEASE_THREADS))
+	$(MAKE) -j2 release-top-signoff release-side
+release-top-signoff:
 	$(call release_step,saltpan_ltj,$(MAKE) signoff-top)
 
-signoff:
-	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
-	$(call release_step,ltj_engine-build,$(MAKE) engine-eco ENGINE_CORES=$(RELEASE_ENGINE_THREADS))
-	$(MAKE) -j2 release-levels
-	$(call release_step,own-checks,$(MAKE) own-checks)
+# Scripts that read the final databases and the flow's own parasitics
+release-side:
 	$(call release_step,htree-report,$(MAKE) top-htree-report)
 	$(call release_step,scan-flush-engine,$(MAKE) scan-flush-engine)
 	$(call release_step,scan-flush-top,$(MAKE) scan-flush-top)
@@ -49,6 +50,12 @@ signoff:
 	$(call release_step,flat-timing-slow,$(MAKE) flat-timing FLAT_CORNER=slow)
 	$(call release_step,flat-timing-fast,$(MAKE) flat-timing FLAT_CORNER=fast)
 	$(call release_step,handoff,$(MAKE) handoff)
+
+signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
+	$(call release_step,ltj_engine-build,$(MAKE) engine-eco ENGINE_CORES=$(RELEASE_ENGINE_THREADS))
+	$(MAKE) -j2 release-levels
+	$(call release_step,own-checks,$(MAKE) own-checks)
 	@cat $(SIGNOFF_SUMMARY); ! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # HAND-OFF VIEWS
