@@ -49,6 +49,10 @@ module ltj_csr (
   // Contexts per engine, as set by the default of ltj_engine
   localparam logic [7:0] CONTEXTS = 8'd8;
 
+  // Block ID and RTL revision 1.1 in REVISION
+  localparam logic [15:0] BLOCK_ID     = 16'h4C54;
+  localparam logic [7:0]  RTL_REVISION = 8'h11;
+
   localparam logic [9:0] ADDR_ID          = 10'h000;
   localparam logic [9:0] ADDR_CTRL        = 10'h001;
   localparam logic [9:0] ADDR_STATUS      = 10'h002;
@@ -60,6 +64,7 @@ module ltj_csr (
   localparam logic [9:0] ADDR_PROGRAM     = 10'h008;
   localparam logic [9:0] ADDR_SPLIT       = 10'h009;
   localparam logic [9:0] ADDR_BAD_TILE    = 10'h00A;
+  localparam logic [9:0] ADDR_REVISION    = 10'h00B;
   localparam logic [9:0] ADDR_CYCLES_LO   = 10'h00C;
 
   logic        awready_q;
@@ -212,6 +217,13 @@ module ltj_csr (
     end
   end
 
+  // METAL REVISION
+  logic [7:0] metal_revision;
+
+  ltj_metal_revision u_metal_revision (
+    .metal_revision (metal_revision)
+  );
+
   // READ CHANNEL
   // busy reads 1 until the event that ended the job has reached the status bits,
   // so that software never sees a job that is neither running nor finished.
@@ -271,6 +283,7 @@ module ltj_csr (
       ADDR_PROGRAM:     read_data = {4'd0, query_program};
       ADDR_SPLIT:       read_data = {23'd0, split};
       ADDR_BAD_TILE:    read_data = {bad_tile_valid, 7'd0, bad_tile_index};
+      ADDR_REVISION:    read_data = {BLOCK_ID, RTL_REVISION, metal_revision};
       default: begin
         if (counter_low) begin
           read_data = counter_value[31:0];
