@@ -32,9 +32,9 @@ TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) \
   $(addprefix $(TOP_ROOT)/rtl/common/,ltj_clock_gate.sv ltj_staging_ram.sv ltj_result_ram.sv)
 TOP_ENGINE_FILES = $(addprefix $(ENGINE_VIEWS)/,ltj_engine.lef ltj_engine_slow.lib ltj_engine_fast.lib)
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/constraints/saltpan_ltj.func.sdc $(TOP_FLOW)/config.mk \
-  $(TOP_ROOT)/flow/common/asap7.mk $(TOP_ENGINE_FILES)
+  $(TOP_FLOW)/revision_keep.tcl $(TOP_ROOT)/flow/common/asap7.mk $(TOP_ENGINE_FILES)
 TOP_FLOORPLAN_INPUTS = $(TOP_HASHES)/synth \
-  $(addprefix $(TOP_FLOW)/,plan.tcl die.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl) \
+  $(addprefix $(TOP_FLOW)/,plan.tcl die.tcl scan_swap.tcl pins.tcl macros.tcl revision_place.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = $(TOP_HASHES)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/onto_rows.tcl
 

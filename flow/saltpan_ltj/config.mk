@@ -35,6 +35,7 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
+export POST_SYNTH_TCL = $(SALTPAN_FLOW_DIR)/revision_keep.tcl
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(SALTPAN_FLOW_DIR)/die.tcl
@@ -43,6 +44,7 @@ export FOOTPRINT_TCL = $(SALTPAN_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SALTPAN_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+export POST_TAPCELL_TCL = $(SALTPAN_FLOW_DIR)/revision_place.tcl
 export PDN_TCL = $(SALTPAN_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

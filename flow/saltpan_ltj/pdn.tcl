@@ -6,6 +6,24 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# global_connect skips every dont_touch instance (ODB-0383), and the
+# metal-revision ties are dont_touch from synthesis on. Their supply pins are
+# joined here with the flag lifted for the moment of the connection.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach {pin net} {VDD VDD VSS VSS} {
+    set supply [$inst findITerm $pin]
+    if {$supply ne "NULL" && [$supply getNet] eq "NULL"} {
+      $supply connect [$block findNet $net]
+    }
+  }
+  $inst setDoNotTouch 1
+}
+
 # PARTITION BANDS
 # The grid follows the partitions as placed: one band of rows for the
 # southern pair and one for the northern pair, one column bank for the
