@@ -1,6 +1,7 @@
 # OWN CHECKS
 # Targets that signoff does not measure: clock insertion and skew across both
-# levels, tap spread, SLVT share and hold-buffer area. Each corner is judged
+# levels, tap spread, SLVT share, hold-buffer area and the metal revision that
+# the top's layout encodes. Each corner is judged
 # in a session of its own. A level's SPEF from sign-off is read when it
 # exists, else parasitics are estimated from placement, and the output says
 # which.
@@ -18,6 +19,8 @@ OWN_ENGINE_SPEF = $(wildcard $(OWN_ENGINE_SIGNOFF)/parasitics/$(call OWN_SPEF_NA
 OWN_TOP_SPEF = $(wildcard $(OWN_TOP_SIGNOFF)/parasitics/$(call OWN_SPEF_NAME,$(1)).spef)
 OWN_CLOCK = FLOW_HOME=$(OWN_FLOW_HOME) python3 scripts/check_clock_tree.py --threads $(OWN_THREADS)
 OWN_MIX = openroad -python -exit scripts/check_cell_mix.py
+OWN_REVISION = openroad -python -exit scripts/check_metal_revision.py
+METAL_REVISION ?= 0
 
 .PHONY: own-checks own-checks-engine own-checks-top own-checks-selftest
 
@@ -45,6 +48,7 @@ own-checks-top:
 	    --work $(OWN_WORK)/top || status=1; \
 	done; \
 	$(OWN_MIX) $(OWN_TOP_ODB) --partition $(OWN_ENGINE_ODB) || status=1; \
+	$(OWN_REVISION) $(OWN_TOP_ODB) --expect $(METAL_REVISION) || status=1; \
 	exit $$status
 
 # SELF-TEST
@@ -114,4 +118,12 @@ own-checks-selftest:
 	$(call own_must_fail,floorplan_missing_database,$(OWN_FLOORPLAN) saltpan_ltj $(OWN_CASES)/absent.odb \
 	  flow/saltpan_ltj/config.mk --final,\
 	  FLOORPLAN FAIL: the check could not run: missing database)
+	$(call own_must_fail,metal_revision_pair_removed,$(OWN_REVISION) $(OWN_CASES)/metal_revision_pair_removed.def \
+	  --expect 0x21 $(OWN_CASE_LEFS),\
+	  FAIL pair 5: TIEHI missing;FAIL pair 5: TIELO missing;FAIL metal revision unreadable: 1 of 8 bits unknown)
+	$(call own_must_fail,metal_revision_value,$(OWN_REVISION) $(OWN_CASES)/metal_revision_21.def \
+	  --expect 0 $(OWN_CASE_LEFS),\
+	  pass 8 tie pairs$(OWN_COMMA) each side by side;FAIL metal revision 0x21$(OWN_COMMA) expected 0x00)
+	$(call own_must_fail,metal_revision_missing_database,$(OWN_REVISION) $(OWN_CASES)/absent.odb --expect 0,\
+	  METAL REVISION FAIL: the check could not run: missing database)
 	@echo "OWN CHECKS SELFTEST PASS: every check failed on its bad case"
