@@ -80,6 +80,13 @@ to the partition pin windows and the fabric pins, and the control registers
 to the AXI4-Lite pins at the middle of the south edge, so no region
 constraints are needed.
 
+The eight metal-revision tie pairs are the only logic cells that the
+floorplan places itself. After tap insertion they go into eight rows from
+the third row up, 6 um west of the centre line, one pair to a row, and are
+made FIRM. They keep clear of the centre line, where the clock tree stage
+puts the trunk's root buffer, and the placer puts the control registers
+around them.
+
 Partitions and macros
 ---------------------
 

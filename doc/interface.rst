@@ -263,6 +263,10 @@ Offsets are bytes. RW registers reset to 0 on ``ctrl_rst_n`` unless stated.
      - ``BAD_TILE``
      - RO
      - [31] valid, [23:0] first bad tile of the last job
+   * - 0x02C
+     - ``REVISION``
+     - RO
+     - [31:16] block ID 0x4C54, [15:8] RTL revision 0x11 ([15:12] major 1, [11:8] minor 1), [7:0] metal revision
    * - 0x030, 0x034
      - ``CYCLES_LO``, ``CYCLES_HI``
      - RO
@@ -280,6 +284,10 @@ Offsets are bytes. RW registers reset to 0 on ``ctrl_rst_n`` unless stated.
 place of lane 0, [23:22] in place of lane 1, and so on. The reset value makes
 every lane stand for itself only after software writes it: write ``0xE4``
 shifted left by 20 (``0x0E400000``) for no substitution.
+
+``REVISION`` reads 0x4C541100 in release 1.1. Its metal revision changes
+only when the part is changed in its metal layers alone, and the other
+fields then keep their values.
 
 The counters count on ``clk``, are cleared when a job starts and on
 ``rst_n``, and keep their value after the job ends. Software cannot write

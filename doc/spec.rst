@@ -313,6 +313,8 @@ Top microarchitecture
      - round-robin over the four result streams into a 512-entry result queue in two 256 x 128 macros, drained to the stream port
    * - ``ltj_csr``
      - AXI4-Lite slave and control registers on ``ctrl_clk``; reads the counters, which count on ``clk``
+   * - ``ltj_metal_revision``
+     - eight pairs of tie cells inside ``ltj_csr`` that give the metal revision in ``REVISION``
    * - ``ltj_clkgen``
      - the ``ctrl_clk`` divider gate, its phase alignment, and the reset pipelines
 
@@ -320,6 +322,46 @@ The result queue packs results into aligned pairs. Both macros are written on
 even cycles and read on odd ones, so one result a cycle flows in each
 direction whatever the occupancy, and a write never meets a read in one
 macro.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+A released block must be able to take a late fix in its metal layers alone,
+and software must then be able to tell the changed part from its base. The
+read-only ``REVISION`` register therefore holds the block ID, the RTL
+revision (1.1) and an 8-bit metal revision, which only a change of metal
+moves. Release 1.1 reads metal revision 0.
+
+Each metal-revision bit comes from its own pair of tie cells in
+``ltj_metal_revision``: a ``TIEHIx1_ASAP7_75t_L`` and a
+``TIELOx1_ASAP7_75t_L`` side by side, of which one drives the bit and the
+other stays open. The read mux of ``ltj_csr`` reads the module's output, so a
+change that moves a bit's net from one cell of its pair to the other flips
+the bit in metal alone. Release 1.1 has every bit on its TIELO.
+
+A stock flow would lose the pairs. Synthesis folds constant bits into the
+read mux and keeps one tie cell for all constant loads, and the floorplan's
+tie fanout repair deletes every tie that is not dont_touch, the open ones
+too, and gives each load a new tie beside it. We keep them as follows:
+
+- The module keeps its hierarchy and each tie cell has a keep attribute, so
+  synthesis writes all sixteen cells under their RTL names
+  (``u_csr.u_metal_revision/u_tie_high_0`` to ``u_tie_low_7`` once the
+  netlist is read flat).
+- The first database after synthesis sets dont_touch on all sixteen, so no
+  repair of a later stage removes or resizes them.
+- After tap insertion the pairs are placed and made FIRM in eight rows at the
+  south end of the centre column, among the control registers, one pair to a
+  row with the TIEHI west of the TIELO.
+- The power-grid script joins their supply pins itself, because
+  ``global_connect`` skips dont_touch cells.
+
+``scripts/check_metal_revision.py`` reads the final layout of the top in
+``make own-checks``. It finds the eight pairs and checks that both cells of
+each pair are present, dont_touch and abutting in one row, and that each
+bit's net is on exactly one cell of its pair. It prints the metal revision
+that the layout encodes and fails if it differs from ``METAL_REVISION``
+(default 0).
 
 Clocks, resets and modes
 ------------------------
@@ -402,3 +444,9 @@ README: the first full pass took both levels to GDS and through sign-off
 without calling for an RTL change. After the freeze an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
 commit message.
+
+Release 1.1 changes the RTL once more after the freeze: ``ltj_csr`` gains
+the ``REVISION`` register and reads its low byte from the new module
+``ltj_metal_revision`` (section Metal revision). A late fix in metal alone
+needs a revision number that changes with the metal alone, and no register
+of release 1.0 can give one.

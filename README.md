@@ -67,9 +67,11 @@ Open:
   partition's detailed route is 41% of it, about 40 minutes of which is
   one thread on a stubborn cluster of 17 violations.
 
-RTL is frozen (the specification, section RTL freeze). The one change since
-the freeze registers the AXI4-Lite read address, for the setup miss that
-sign-off of top 9 reported.
+RTL is frozen (the specification, section RTL freeze). Two changes have
+been made since the freeze. The AXI4-Lite read address is registered, for
+the setup miss that sign-off of top 9 reported. Release 1.1 adds the
+read-only `REVISION` register, whose metal revision comes from eight kept
+tie pairs, so that a later change of metal alone can be told apart.
 
 CI runs the bench of both levels, the mutation check, the self-tests of our
 own checks, the counter test, the partition's flow through placement, the
