@@ -35,7 +35,8 @@ ENGINE_RUN_floorplan = $(ENGINE_ORFS) do-floorplan && \
 # PLACEMENT
 ENGINE_HASH_place = { openroad -version; \
   cat $(ENGINE_BUILD)/floorplan.done flow/ltj_engine/report_place.tcl \
-    flow/common/scan_stitch.tcl flow/common/check_placed.tcl; \
+    flow/common/scan_stitch.tcl flow/common/check_placed.tcl \
+    flow/common/spares.tcl flow/common/spares_fix.tcl flow/common/spares_list.tcl; \
   sed -n '/^\# PLACEMENT$$/,$$p' $(ENGINE_CONFIG); } | sha256sum
 ENGINE_RUN_place = $(ENGINE_ORFS) do-place && \
   cp $(ENGINE_RESULTS)/3_place.odb $(ENGINE_BUILD)/placed.odb && \
@@ -58,7 +59,7 @@ ENGINE_RUN_cts = $(ENGINE_ORFS_ROUTE) do-cts && \
 
 # GLOBAL ROUTE
 ENGINE_HASH_grt = { openroad -version; \
-  cat $(ENGINE_BUILD)/cts.done flow/ltj_engine/grt_post.tcl; \
+  cat $(ENGINE_BUILD)/cts.done flow/ltj_engine/grt_post.tcl flow/common/spares_check.tcl flow/common/spares_list.tcl; \
   sed -n '/^\# ROUTING$$/,/^\# FINISHING$$/p' $(ENGINE_ROUTE_CONFIG); } | sha256sum
 ENGINE_RUN_grt = $(ENGINE_ORFS_ROUTE) do-grt
 
@@ -69,7 +70,7 @@ ENGINE_RUN_route = $(ENGINE_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route 
 
 # FINISHING
 ENGINE_HASH_final = { openroad -version; klayout -v; \
-  cat $(ENGINE_BUILD)/route.done; \
+  cat $(ENGINE_BUILD)/route.done flow/common/spares_check.tcl flow/common/spares_list.tcl; \
   sed -n '/^\# FINISHING$$/,$$p' $(ENGINE_ROUTE_CONFIG); } | sha256sum
 ENGINE_RUN_final = $(ENGINE_ORFS_ROUTE) do-finish do-gds && \
   for kind in odb gds spef v sdc; do cp $(ENGINE_RESULTS)/6_final.$$kind $(ENGINE_BUILD)/6_final.$$kind || exit 1; \

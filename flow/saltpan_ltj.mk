@@ -36,7 +36,8 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_ROOT)/constraints/saltpan_ltj.func.sdc $(TOP
 TOP_FLOORPLAN_INPUTS = $(TOP_HASHES)/synth \
   $(addprefix $(TOP_FLOW)/,plan.tcl die.tcl scan_swap.tcl pins.tcl macros.tcl revision_place.tcl pdn.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = $(TOP_HASHES)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/onto_rows.tcl
+TOP_SPARE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/common/,spares.tcl spares_fix.tcl spares_list.tcl spares_check.tcl)
+TOP_PLACE_INPUTS = $(TOP_HASHES)/floorplan $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/onto_rows.tcl $(TOP_SPARE_SCRIPTS)
 
 # $(1) stage, $(2) input files, $(3) result, $(4) ORFS targets
 define top_stage
@@ -61,9 +62,9 @@ TOP_ORFS_ROUTE = $(subst DESIGN_CONFIG=$(TOP_FLOW)/config.mk,DESIGN_CONFIG=$(TOP
 TOP_CTS_INPUTS = $(TOP_HASHES)/place $(TOP_ENGINE_FILES) \
   $(addprefix $(TOP_FLOW)/,htree.tcl cts_post.tcl hold_modes.tcl report_stage.tcl legalize.tcl onto_rows.tcl plan.tcl) \
   $(TOP_ROOT)/constraints/saltpan_ltj.shift.sdc
-TOP_GRT_INPUTS = $(TOP_HASHES)/cts $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl)
+TOP_GRT_INPUTS = $(TOP_HASHES)/cts $(addprefix $(TOP_FLOW)/,grt_pre.tcl grt_post.tcl) $(TOP_SPARE_SCRIPTS)
 TOP_ROUTE_INPUTS = $(TOP_HASHES)/grt
-TOP_FINAL_INPUTS = $(TOP_HASHES)/route $(TOP_FLOW)/final_pre.tcl $(TOP_ROOT)/build/ltj_engine/final.gds
+TOP_FINAL_INPUTS = $(TOP_HASHES)/route $(TOP_FLOW)/final_pre.tcl $(TOP_ROOT)/build/ltj_engine/final.gds $(TOP_SPARE_SCRIPTS)
 
 # $(1) stage, $(2) input files, $(3) first and $(4) next heading of the
 # section in route.mk, $(5) result, $(6) ORFS targets

@@ -1,13 +1,31 @@
+# SPARE CELLS
+source [file join [file dirname [info script]] spares_fix.tcl]
+
 set block [ord::get_db_block]
 set placed_faults {}
 
 # UNCONSTRAINED ENDPOINTS
+# An unused spare flop has its clock pin tied low, so check_setup lists it
+# among the unclocked register pins. Those pins are left out; a warning
+# that lists any other pin, or lists none, is a fault.
 utl::teeStringBegin
 check_setup -verbose
 set setup_messages [utl::teeStringEnd]
+set warnings {}
 foreach line [split $setup_messages "\n"] {
   if {[string match -nocase *warning* $line]} {
-    lappend placed_faults "timing: [string trim $line]"
+    lappend warnings [list [string trim $line]]
+  } elseif {[string trim $line] ne "" && [llength $warnings]} {
+    lset warnings end [concat [lindex $warnings end] [list [string trim $line]]]
+  } elseif {[string trim $line] ne ""} {
+    lappend placed_faults "timing: unread line: [string trim $line]"
+  }
+}
+foreach warning $warnings {
+  set pins [lrange $warning 1 end]
+  set others [lsearch -all -inline -not -glob $pins spare_x*_y*_flop/CLK]
+  if {![llength $pins] || [llength $others]} {
+    lappend placed_faults "timing: [lindex $warning 0] [join [lrange $others 0 4] { }]"
   }
 }
 

@@ -36,6 +36,9 @@
 # The result is this variant's 5_route.odb and 5_route.sdc, from which the
 # flow's final report and GDS steps run.
 #
+# Spare cells (spare_*) are never changed: no flavour change is made on
+# them, and the run stops if repair removes or resizes one.
+#
 # The detailed router can stop on a pin without an access point (DRT-1231)
 # on a net that was not touched. The wires of that net are then destroyed
 # too and the route runs again, up to ECO_ROUTE_TRIES times in all.
@@ -120,6 +123,10 @@ proc ::eco_drive_net {pin masters target keep_best} {
   }
   set inst [get_cells -of_objects $driver]
   set before [get_property $inst ref_name]
+  if {[string match spare_* [get_full_name $inst]]} {
+    puts "eco: slew at $pin, driven by the spare [get_full_name $inst], stays"
+    return $before
+  }
   set kept $before
   foreach master $masters {
     replace_cell $inst $master
@@ -174,7 +181,7 @@ proc ::eco_hold_flavours {margin floor corner} {
       }
       if {$started && [get_property $pin direction] eq "output"} {
         set inst [get_cells -of_objects $pin]
-        if {[lsearch -exact $cells $inst] < 0} {
+        if {[lsearch -exact $cells $inst] < 0 && ![string match spare_* [get_full_name $inst]]} {
           set cells [linsert $cells 0 $inst]
         }
       }
@@ -424,6 +431,11 @@ foreach inst [$block getInsts] {
   }
 }
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - [llength $changed])}]
+foreach name [dict keys $masters] {
+  if {[string match spare_* $name] && ([$block findInst $name] eq "NULL" || [lsearch -exact $changed [$block findInst $name]] >= 0)} {
+    error "eco: repair removed or resized the spare $name"
+  }
+}
 puts [format "eco: %d clock buffers, %d cells new or resized, %d removed" $clock_buffers [llength $changed] $removed]
 foreach inst $changed {
   puts "eco: changed [$inst getName] [[$inst getMaster] getName]"

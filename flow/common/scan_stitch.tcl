@@ -212,3 +212,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "Scan chain $chain: [llength $order] flops"
 }
 puts "Scan stitch: $chain_count chains, $lockups lockup latches"
+
+# SPARE CELLS
+# Spare clusters over the whole core, after the chains, so that none is on one
+source [file join [file dirname [info script]] spares.tcl]

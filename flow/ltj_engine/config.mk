@@ -76,3 +76,9 @@ export SLEW_MARGIN = 15
 # placed block is held to its constraints, macros and supplies.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/check_placed.tcl
+
+# Spare clusters follow the chains in the same hook, 20 um apart over the
+# whole core, where paths keep about 18 ps of setup. Their places after
+# the first detailed placement are recorded for the check at the end.
+export SPARE_PITCH = 20
+export SPARE_RECORD = $(WORK_HOME)/spares_placed.txt

@@ -2,3 +2,4 @@
 source /opt/signoff/sdc.tcl
 source $::env(ENGINE_FLOW)/report_stage.tcl
 ::engine_report grt
+source $::env(ENGINE_FLOW)/../common/spares_check.tcl

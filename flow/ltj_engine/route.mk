@@ -35,3 +35,5 @@ export SETUP_SLACK_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_FLOW)/grt_post.tcl
 
 # FINISHING
+# The final report first holds every spare to its place after placement.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/spares_check.tcl

@@ -52,6 +52,13 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(SALTPAN_FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(SALTPAN_FLOW_DIR)/onto_rows.tcl
+
+# Spare clusters follow the chains in the same hook, 25 um apart over the
+# vertical spine, and are FIRM from the first detailed placement on, with
+# their places recorded for the check at the end.
+export SPARE_PITCH = 25
+export SPARE_RECORD = $(WORK_HOME)/spares_placed.txt
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/common/spares_fix.tcl
 export PLACE_DENSITY = 0.50
 
 # Every repair_design aims 25% under the slew limit, as in the partition's

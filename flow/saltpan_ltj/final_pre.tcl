@@ -17,3 +17,5 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 961 "$renamed nets renamed apart from instances of the same name"
+
+source $::env(SALTPAN_ROOT)/flow/common/spares_check.tcl

@@ -101,9 +101,14 @@ if {[info exists ::env(HOLD_MODES_SESSION)]} {
     }
   }
 
+  # Spare cells keep their own master and place here, and the check below
+  # counts any that a session changed.
   foreach inst [$repaired getInsts] {
     set master [$masters findMaster [[$inst getMaster] getName]]
     set target [$block findInst [$inst getName]]
+    if {$target ne "NULL" && [string match spare_* [$inst getName]]} {
+      continue
+    }
     if {$target eq "NULL"} {
       set target [odb::dbInst_create $block $master [$inst getName]]
       $target setSourceType [$inst getSourceType]
@@ -161,6 +166,10 @@ if {[info exists ::env(HOLD_MODES_SESSION)]} {
     if {$source eq "NULL" || [[$source getMaster] getName] ne [[$inst getMaster] getName]} {
       incr mismatches
       continue
+    }
+    if {[string match spare_* [$inst getName]] && ([$source getLocation] ne [$inst getLocation]
+        || [$source getOrient] ne [$inst getOrient] || [$source getPlacementStatus] ne [$inst getPlacementStatus])} {
+      incr mismatches
     }
     foreach pin [$inst getITerms] {
       if {[hold_net_name $pin] ne [hold_net_name [$source findITerm [[$pin getMTerm] getName]]]} {

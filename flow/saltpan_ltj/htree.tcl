@@ -10,7 +10,16 @@ set_wire_rc -clock -layer M6
 
 # Buffer named name on the row site nearest to x y (um), input on net from,
 # output on a new net of the same name. It is FIRM, so legalization moves
-# the cells around it and never the buffer.
+# the cells around it and never the buffer. The spare cells are FIRM from
+# placement on, so a site that a fixed cell takes is passed over for the
+# nearest free one in the same row.
+set ::saltpan_taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend ::saltpan_taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
 proc tree_buffer {name master x y from} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -19,6 +28,7 @@ proc tree_buffer {name master x y from} {
   set width [$master getWidth]
   set best ""
   set best_distance 0
+  set nearest_distance -1
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box dx] < $width} {
@@ -28,12 +38,43 @@ proc tree_buffer {name master x y from} {
     set row_x [expr {min(max($want_x, [$box xMin]), [$box xMax] - $width)}]
     set row_x [expr {[$box xMin] + (($row_x - [$box xMin]) / $step) * $step}]
     set distance [expr {abs($row_x - $want_x) + abs([$box yMin] - $want_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $row_x [$box yMin] [$row getOrient]]
-      set best_distance $distance
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest_distance $distance
+    }
+    set taken {}
+    if {[dict exists $::saltpan_taken [$box yMin]]} {
+      set taken [dict get $::saltpan_taken [$box yMin]]
+    }
+    set candidates [list $row_x]
+    foreach span $taken {
+      lappend candidates [expr {[lindex $span 0] - $width}] [lindex $span 1]
+    }
+    foreach candidate $candidates {
+      foreach site [list [expr {[$box xMin] + (($candidate - [$box xMin]) / $step) * $step}] \
+                         [expr {[$box xMin] + (($candidate - [$box xMin] + $step - 1) / $step) * $step}]] {
+        if {$site < [$box xMin] || $site + $width > [$box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken {
+          if {$site < [lindex $span 1] && [lindex $span 0] < $site + $width} {
+            set free 0
+          }
+        }
+        set distance [expr {abs($site - $want_x) + abs([$box yMin] - $want_y)}]
+        if {$free && ($best eq "" || $distance < $best_distance)} {
+          set best [list $site [$box yMin] [$row getOrient]]
+          set best_distance $distance
+        }
+      }
     }
   }
   lassign $best site_x site_y orientation
+  if {$best_distance > $nearest_distance} {
+    utl::info FLW 948 [format "%s placed %.2f um farther from its point, past a fixed cell" $name \
+      [expr {double($best_distance - $nearest_distance) / $dbu}]]
+  }
+  dict lappend ::saltpan_taken $site_y [list $site_x [expr {$site_x + $width}]]
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orientation
   $inst setLocation $site_x $site_y

@@ -4,7 +4,8 @@
 # of a partition the nearest site lies beyond the legalizer's search window
 # (DPL-0036). Every movable cell that does not sit inside a row is therefore
 # moved to the nearest row position first, and detailed placement then
-# legalizes it there. Source this before every detailed_placement.
+# legalizes it there. Source this before every detailed_placement. Spare
+# cells are left where they are.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -20,7 +21,7 @@ set row_height [expr {[lindex $row_bottoms 1] - $first_bottom}]
 set moved 0
 set farthest 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced]} {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -277,3 +277,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   utl::info FLW 932 "scan chain $chain: engine [expr {$chain / 2}] chains $first and $second, [llength $core_part] core and [llength $control_part] control flops"
 }
+
+# SPARE CELLS
+# Spares go in the vertical spine only, since the arms are plain channels.
+# They keep clear of the centre line and of the rows of the crossbar and of
+# the four stubs, where the clock tree stage puts the H-tree's mirrored
+# buffers: a spare there would push one buffer of a pair aside.
+source $::env(SALTPAN_FLOW_DIR)/plan.tcl
+set spare_region [list $spine_left $core_bottom $spine_right $core_top]
+set crossing [expr {($channel_bottom + $channel_top) / 2}]
+set spare_keepout [list \
+  [list [expr {$centre_x - 1.5}] $core_bottom [expr {$centre_x + 1.5}] $core_top] \
+  [list $spine_left [expr {$crossing - 1.5}] $spine_right [expr {$crossing + 1.5}]]]
+foreach engine [dict values $engines] {
+  lassign [[$engine findITerm clk] getAvgXY] found x y
+  set pin_y [expr {double($y) / [$block getDbUnitsPerMicron]}]
+  lappend spare_keepout [list $spine_left [expr {$pin_y - 1.5}] $spine_right [expr {$pin_y + 1.5}]]
+}
+source $::env(SALTPAN_ROOT)/flow/common/spares.tcl
