@@ -65,7 +65,9 @@ signoff:
 # of each mode is the committed constraint read with the design at the slow
 # corner and written back with resolved values. Timing models are written one
 # corner a session from the functional SDC without its driving cells, and the
-# top's reads the four partitions through their new models.
+# top's reads the four partitions through their new models. Each level's
+# spare list comes from its final database and is checked against its GDS
+# and netlist.
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_THREADS ?= 3
@@ -123,6 +125,10 @@ handoff:
 	done
 	cp flow/saltpan_ltj/htree.tcl $(HANDOFF_HTREE)_slow.txt $(HANDOFF_HTREE)_fast.txt $(HANDOFF)/saltpan_ltj/
 
+	# SPARE LISTS
+	@$(call handoff_session,ltj_engine,spares,slow,$(HANDOFF_ENGINE),,,$(HANDOFF)/ltj_engine/ltj_engine.spares.txt,,ltj_engine_spares)
+	@$(call handoff_session,saltpan_ltj,spares,slow,$(HANDOFF_TOP),,,$(HANDOFF)/saltpan_ltj/saltpan_ltj.spares.txt,,saltpan_ltj_spares)
+
 	# PARTITION
 	@for mode in func shift; do \
 	  $(call handoff_session,ltj_engine,sdc,slow,$(HANDOFF_ENGINE),,constraints/ltj_engine.$$mode.sdc,$(HANDOFF)/ltj_engine/ltj_engine.$$mode.sdc,,ltj_engine_sdc_$$mode); \
@@ -157,8 +163,12 @@ handoff:
 # SELF-TEST
 # A bad hand-off in tests/cases/handoff: each check must fail, naming the
 # views that are missing or wrong, and pass the ones that are right. The GDS
-# is kept as hex text and written out here.
+# is kept as hex text and written out here. In tests/cases/handoff_spares
+# the partition's spare list agrees with its small layout and the top's
+# does not: one cell moved by a site, one of another flavour, one missing
+# from the layout and one from the list.
 HANDOFF_CASES = tests/cases/handoff
+HANDOFF_SPARE_CASES = tests/cases/handoff_spares
 HANDOFF_SELFTEST = $(HANDOFF_WORK)/selftest
 
 # $(1) case, $(2) command, $(3) lines that must be printed, separated by ';'
@@ -197,6 +207,19 @@ handoff-selftest:
 	  MISS saltpan_ltj/saltpan_ltj_fast.spef: missing; \
 	  MISS saltpan_ltj/saltpan_ltj.func.sdc: current_design ['ltj_engine']; \
 	  MISS saltpan_ltj/htree_final_fast.txt: missing; \
+	  handoff check: FAIL)
+	@mkdir -p $(HANDOFF_SELFTEST)/spares && cp -r $(HANDOFF_SPARE_CASES)/ltj_engine $(HANDOFF_SPARE_CASES)/saltpan_ltj $(HANDOFF_SELFTEST)/spares/
+	@for design in ltj_engine saltpan_ltj; do \
+	  python3 -c "import sys; open(sys.argv[2], 'wb').write(bytes.fromhex(open(sys.argv[1]).read()))" \
+	    $(HANDOFF_SPARE_CASES)/$$design.gds.hex $(HANDOFF_SELFTEST)/spares/$$design/$$design.gds || exit 1; \
+	done
+	$(call handoff_must_fail,spares,python3 scripts/check_handoff.py --only spares $(HANDOFF_SELFTEST)/spares, \
+	  ok ltj_engine/ltj_engine.spares.txt: 0.00 MB, 3 spares in 1 clusters; \
+	  MISS saltpan_ltj/saltpan_ltj.spares.txt: 5 disagreements; \
+	  spare_x00_y00_nand2 is NAND2x1_ASAP7_75t_R at 5.162 5.000 R0 in the GDS, listed as NAND2x1_ASAP7_75t_R at 5.216 5.000 R0; \
+	  spare_x00_y00_tie is TIELOx1_ASAP7_75t_L in the netlist, listed as TIELOx1_ASAP7_75t_R; \
+	  spare_x02_y00_inv0 is not in the GDS; \
+	  spare_x01_y00_inv0 is in the layout but not listed; \
 	  handoff check: FAIL)
 	$(call handoff_must_fail,sdc_unmatched,$(call handoff_sdc_check_case,ltj_engine.func.sdc), \
 	  port 'tw_data[0]' not found;handoff sdc: FAIL;read_sdc printed 1 warning lines)

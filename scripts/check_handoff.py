@@ -77,6 +77,138 @@ def gds_cells(path):
     return cells, referenced
 
 
+# Spare instances of a GDS's cell: name (the instance-name property),
+# master, placed boundary of the master's cell and orientation. The kit draws
+# each cell's boundary on layer 100. Coordinates are in um.
+BOUNDARY_LAYER = 100
+ORIENTATIONS = {(False, 0): "R0", (True, 0): "MX", (False, 180): "R180", (True, 180): "MY"}
+
+
+def real8(data):
+    sign = -1 if data[0] & 0x80 else 1
+    return sign * int.from_bytes(data[1:8], "big") / 2 ** 56 * 16 ** ((data[0] & 0x7F) - 64)
+
+
+def gds_spares(path, design):
+    data = path.read_bytes()
+    if data[2:4] != b"\x00\x02":
+        raise Miss("no GDS header record")
+    scale = None
+    boundaries = {}
+    placed = []
+    name = None
+    layer = None
+    element = None
+    position = 0
+    size = len(data)
+    while position + 4 <= size:
+        length, kind = struct.unpack_from(">HB", data, position)
+        if length < 4:
+            raise Miss(f"bad record length {length} at byte {position}")
+        body = data[position + 4:position + length]
+        if kind == 0x03:
+            scale = real8(body[8:16]) * 1e6
+        elif kind == 0x06:
+            name = body.rstrip(b"\x00").decode()
+        elif kind == 0x08:
+            element = "boundary"
+        elif kind == 0x0A and name == design:
+            element = {"reflected": False, "angle": 0.0}
+        elif kind == 0x0D and element == "boundary":
+            layer = struct.unpack(">h", body)[0]
+        elif kind == 0x10 and element == "boundary" and layer == BOUNDARY_LAYER:
+            points = struct.unpack(f">{len(body) // 4}i", body)
+            boundaries[name] = (min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2]))
+        elif isinstance(element, dict):
+            if kind == 0x12:
+                element["master"] = body.rstrip(b"\x00").decode()
+            elif kind == 0x1A:
+                element["reflected"] = bool(struct.unpack(">H", body)[0] & 0x8000)
+            elif kind == 0x1C:
+                element["angle"] = real8(body)
+            elif kind == 0x10:
+                element["origin"] = struct.unpack(">2i", body[:8])
+            elif kind == 0x2C:
+                element["instance"] = body.rstrip(b"\x00").decode()
+        if kind == 0x11:
+            if isinstance(element, dict) and element.get("instance", "").startswith("spare_"):
+                placed.append(element)
+            element = None
+            layer = None
+        elif kind == 0x07:
+            name = None
+        elif kind == 0x04:
+            break
+        position += length
+    else:
+        raise Miss("the file ends before ENDLIB")
+    if scale is None:
+        raise Miss("no UNITS record")
+
+    spares = {}
+    for element in placed:
+        box = boundaries.get(element["master"])
+        if box is None:
+            raise Miss(f"cell {element['master']} of {element['instance']} has no boundary on layer {BOUNDARY_LAYER}")
+        orientation = ORIENTATIONS.get((element["reflected"], round(element["angle"]) % 360))
+        if orientation is None:
+            raise Miss(f"{element['instance']} is turned by {element['angle']} degrees")
+        corners = []
+        for x, y in ((box[0], box[1]), (box[2], box[3])):
+            if element["reflected"]:
+                y = -y
+            if orientation in ("R180", "MY"):
+                x, y = -x, -y
+            corners.append((x, y))
+        x = (min(corner[0] for corner in corners) + element["origin"][0]) * scale
+        y = (min(corner[1] for corner in corners) + element["origin"][1]) * scale
+        spares[element["instance"]] = (element["master"], x, y, orientation)
+    return spares
+
+
+# The spare list must agree with the layout: every row names an instance of
+# the GDS with that master, lower-left corner and orientation, and of the
+# netlist with that master, and every spare of either is listed.
+def check_spares(path, design, handoff):
+    lines = [line.split() for line in text(path).splitlines() if line.strip()]
+    if not lines or lines[0] != ["instance", "master", "x_um", "y_um", "orientation"]:
+        raise Miss("no column line 'instance master x_um y_um orientation'")
+    listed = {}
+    for number, fields in enumerate(lines[1:], 2):
+        if len(fields) != 5 or not fields[0].startswith("spare_"):
+            raise Miss(f"line {number} is not a spare row: {' '.join(fields)}")
+        listed[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4])
+    if not listed:
+        raise Miss("lists no spare")
+
+    gds = handoff / design / f"{design}.gds"
+    netlist = handoff / design / f"{design}.v"
+    for view in (gds, netlist):
+        if not view.is_file():
+            raise Miss(f"no {view.name} to compare with")
+    placed = gds_spares(gds, design)
+    connected = dict((instance, master) for master, instance in
+                     re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\(", text(netlist), re.M))
+
+    misses = []
+    for instance, (master, x, y, orientation) in sorted(listed.items()):
+        if instance not in placed:
+            misses.append(f"{instance} is not in the GDS")
+            continue
+        gds_master, gds_x, gds_y, gds_orientation = placed[instance]
+        if gds_master != master or gds_orientation != orientation or abs(gds_x - x) > 5e-4 or abs(gds_y - y) > 5e-4:
+            misses.append(f"{instance} is {gds_master} at {gds_x:.3f} {gds_y:.3f} {gds_orientation} in the GDS, "
+                          f"listed as {master} at {x:.3f} {y:.3f} {orientation}")
+        if connected.get(instance) != master:
+            misses.append(f"{instance} is {connected.get(instance, 'absent')} in the netlist, listed as {master}")
+    for instance in sorted((set(placed) | set(connected)) - set(listed)):
+        misses.append(f"{instance} is in the layout but not listed")
+    if misses:
+        raise Miss(f"{len(misses)} disagreements: " + "; ".join(misses[:5]))
+    clusters = len({instance.rsplit("_", 1)[0] for instance in listed})
+    return f"{len(listed)} spares in {clusters} clusters, as in {gds.name} and {netlist.name}"
+
+
 # The top's GDS must hold the partition as delivered: its cell has the same
 # number of elements as the partition's own GDS.
 def check_gds(path, design, level, handoff):
@@ -224,17 +356,21 @@ def views(design, level, handoff):
         yield f"{design}.{mode}.sdc", lambda path: check_sdc(path, design)
     for name in level["extra"]:
         yield name, lambda path: "present"
+    yield f"{design}.spares.txt", lambda path: check_spares(path, design, handoff)
 
 
 def main():
     parser = argparse.ArgumentParser(description="checks the hand-off views of both levels")
     parser.add_argument("handoff", type=Path)
+    parser.add_argument("--only", choices=["spares"], help="check only the spare lists")
     arguments = parser.parse_args()
 
     checked = 0
     missed = 0
     for design, level in LEVELS.items():
         for name, check in views(design, level, arguments.handoff):
+            if arguments.only and not name.endswith(f".{arguments.only}.txt"):
+                continue
             path = arguments.handoff / design / name
             checked += 1
             try:

@@ -3,6 +3,24 @@ set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set step $::env(HANDOFF_STEP)
 
+# SPARE LIST
+# The spare cells of the final database with their masters and places, the
+# lower-left corner in um as placement gives it. No library is needed.
+if {$step eq "spares"} {
+  read_db $::env(HANDOFF_ODB)
+  source [file dirname [info script]]/../flow/common/spares_list.tcl
+  set rows [::spare_rows [ord::get_db_block]]
+  if {![llength $rows]} {
+    error "handoff: $design has no spare cell"
+  }
+  set file [open $::env(HANDOFF_OUT) w]
+  puts $file "instance master x_um y_um orientation"
+  puts $file [join $rows \n]
+  close $file
+  puts "handoff: $design [llength $rows] spare cells from $::env(HANDOFF_ODB) into $::env(HANDOFF_OUT)"
+  exit 0
+}
+
 # LIBRARIES OF ONE CORNER
 # One corner a session: with several loaded, a view gets the slow corner's
 # clock-to-output and a generated clock's latency mixes the corners.
