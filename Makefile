@@ -147,7 +147,8 @@ early-top: engine-place
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 6
 
-ci-function: mutants check-cases bench xstate xstate-selftest own-checks-selftest counter-test counter-test-mutant handoff-selftest
+ci-function: mutants check-cases bench xstate xstate-selftest own-checks-selftest scan-flush-spares-selftest counter-test \
+  counter-test-mutant handoff-selftest
 
 ci-flow: engine-place check-floorplan early
 

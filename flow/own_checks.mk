@@ -79,7 +79,24 @@ define own_must_fail
 	fi
 endef
 
-own-checks-selftest:
+# Spare cases, written by tests/cases/spares/make_cases.py. The committed
+# files must be what the script writes.
+SPARE_CASES = tests/cases/spares
+SPARE_TOP_LEFS = --lef $(OWN_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,--lef $(OWN_LEF)/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  --lef $(SPARE_CASES)/stand_in_partition.lef
+
+.PHONY: spare-cases check-spare-cases
+
+spare-cases:
+	python3 $(SPARE_CASES)/make_cases.py --out $(SPARE_CASES)
+
+check-spare-cases:
+	rm -rf $(OWN_SELFTEST)/spare_cases && mkdir -p $(OWN_SELFTEST)/spare_cases
+	python3 $(SPARE_CASES)/make_cases.py --out $(OWN_SELFTEST)/spare_cases
+	diff -r -x make_cases.py $(SPARE_CASES) $(OWN_SELFTEST)/spare_cases
+
+own-checks-selftest: check-spare-cases
 	$(call own_must_fail,clock_late_tree,$(OWN_CLOCK) --corner slow --engine $(OWN_CASES)/late_tree.def \
 	  --engine-sdc $(OWN_CASES)/late_tree.sdc $(OWN_CASE_LEFS) --work $(OWN_SELFTEST)/clock_late_tree,\
 	  FAIL partition clk insertion;FAIL partition clk skew)
@@ -126,4 +143,21 @@ own-checks-selftest:
 	  pass 8 tie pairs$(OWN_COMMA) each side by side;FAIL metal revision 0x21$(OWN_COMMA) expected 0x00)
 	$(call own_must_fail,metal_revision_missing_database,$(OWN_REVISION) $(OWN_CASES)/absent.odb --expect 0,\
 	  METAL REVISION FAIL: the check could not run: missing database)
+	$(call own_must_fail,floorplan_spare_misnamed,$(OWN_FLOORPLAN) ltj_engine $(SPARE_CASES)/engine_misnamed.def \
+	  flow/ltj_engine/config.mk -v $(OWN_FLOORPLAN_LEFS),\
+	  9 unconnected spare flip-flops left out;FAIL chains hold 2 of 3 flip-flops;\
+	  pass 9 spare clusters$(OWN_COMMA) at least 9;pass 0 of 8 grid points;pass largest distance 15.00 um)
+	$(call own_must_fail,floorplan_spare_removed,$(OWN_FLOORPLAN) ltj_engine $(SPARE_CASES)/engine_removed.def \
+	  flow/ltj_engine/config.mk -v $(OWN_FLOORPLAN_LEFS),\
+	  pass chains hold 2 of 2 flip-flops;FAIL 8 spare clusters$(OWN_COMMA) at least 9;\
+	  FAIL 1 of 8 grid points on the region's rows without their cluster (first: ['spare_x2_y1']);\
+	  FAIL 1 spare clusters without one cell of each of the 10 kinds;FAIL 1 spare clusters in a macro halo;\
+	  FAIL largest distance 21.66 um)
+	$(call own_must_fail,floorplan_spare_top,$(OWN_FLOORPLAN) saltpan_ltj $(SPARE_CASES)/top_misplaced.def \
+	  flow/saltpan_ltj/config.mk -v $(SPARE_TOP_LEFS),\
+	  pass 0 spare clusters in a macro halo;FAIL 1 spare clusters in the keep-out;\
+	  FAIL 1 spare clusters in a horizontal channel)
+	$(call own_must_fail,clock_spare_misnamed,$(OWN_CLOCK) --corner slow --engine $(SPARE_CASES)/clock_misnamed.def \
+	  --engine-sdc $(OWN_CASES)/small_engine.sdc $(OWN_CASE_LEFS) --work $(OWN_SELFTEST)/clock_spare_misnamed,\
+	  1 unconnected spare clock pins left out;FAIL partition: 1 clock pins reached by no clock (first idle_flop/CLK))
 	@echo "OWN CHECKS SELFTEST PASS: every check failed on its bad case"

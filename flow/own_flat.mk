@@ -18,7 +18,8 @@ FLAT_CELL_LIBS = $(foreach flavour,LVT RVT SLVT,$(addprefix $(FLAT_NLDM)/asap7sc
 FLAT_SRAM_LIBS = $(addprefix $(FLAT_NLDM)/,fakeram_256x64.lib fakeram7_64x256.lib fakeram7_256x256.lib fakeram_256x128.lib)
 FLAT_SRAM_MODELS = $(addprefix sim/models/,fakeram_256x64.sv fakeram7_64x256.sv fakeram7_256x256.sv fakeram_256x128.sv)
 
-.PHONY: flat-netlists scan-flush-engine scan-flush-top scan-flush-selftest flat-timing flat-timing-selftest
+.PHONY: flat-netlists scan-flush-engine scan-flush-top scan-flush-selftest scan-flush-spares-selftest flat-timing \
+  flat-timing-selftest
 
 flat-netlists:
 	@mkdir -p $(FLAT_BUILD)/netlists
@@ -58,11 +59,18 @@ define flat_must_fail
 	fi
 endef
 
-scan-flush-selftest: flat-netlists
+scan-flush-selftest: flat-netlists scan-flush-spares-selftest
 	$(call flat_must_fail,no_chains,--top ltj_engine --netlist $(FLAT_SCAN_CASES)/no_chains.v,has no scan_in port,)
 	$(call flat_must_fail,black_box,--top saltpan_ltj --netlist $(FLAT_TOP_NETLIST),is a black box,)
 	$(call flat_must_fail,engine_faults,--top ltj_engine --netlist $(FLAT_ENGINE_NETLIST) \
 	  --faults $(FLAT_SCAN_CASES)/engine_faults.txt,chain 0: FAULT broken;chain 1: FAULT;chain 2: FAULT the shifted,chain 3: FAULT)
+
+# A chain through a spare that an ECO has connected, an unconnected cluster
+# and a tied scan flop named outside the prefix. The case needs no build, so
+# CI runs it.
+scan-flush-spares-selftest: check-spare-cases
+	$(call flat_must_fail,spare_misnamed,--top ltj_engine --netlist $(SPARE_CASES)/scan_misnamed.v,\
+	  1 connected spares$(OWN_COMMA) 1 unconnected spare flops left out;FAULT 1 scan flops are on no chain$(OWN_COMMA) first ['idle_flop'],chain 0: FAULT)
 
 # FLAT TIMING
 # One sta session for each mode at the corner given. A level without a

@@ -15,7 +15,10 @@ a miss or on anything they cannot read.
   delay from the partition's ``clk`` pin. That delay is measured on the
   partition's own database, driven with the mean slew that the taps deliver.
   Paths between ``clk`` and ``ctrl_clk`` are single-cycle, so the leaves of
-  both clocks are also judged as one set.
+  both clocks are also judged as one set. The clock pin of an unconnected
+  spare (named ``spare_``, every pin open or on a net of the prefix) is no
+  sink and is counted apart. A spare flop that an ECO has connected is a
+  register and must be clocked.
 - ``scripts/check_cell_mix.py`` counts logic cells (no fillers, decaps, taps
   or macros). A hold buffer is a cell whose name begins with ``hold``, as
   ``repair_timing`` names them. At the top, the assembled design (top and

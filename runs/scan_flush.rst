@@ -20,6 +20,11 @@ cells). The script then does the following:
   A chain that breaks, forks, loops, ends at another ``scan_out``, holds no
   flop, or has an odd number of inverters in its links is a fault. So is
   a scan flop that is on no chain, and a design without ``scan_in`` ports.
+- Spare cells go in after stitching, named with the prefix ``spare_``. A
+  spare whose pins are all open, constant or on nets of the prefix (its
+  cluster's tie net) is unconnected. It is left out of the scan flops and
+  counted apart. A spare that an ECO has connected is a scan flop like any
+  other and must be on a chain.
 - At the top, the partitions are simulated from their own netlist inside
   the top, all four copies, and the trace runs through them. Top chain
   ``c`` must pass through chains ``2 (c mod 2)`` and ``2 (c mod 2) + 1`` of
@@ -120,6 +125,15 @@ with its faults named:
    * - ``engine_faults``
      - the partition netlist, changed as ``tests/cases/scan/engine_faults.txt`` says
      - chains 0, 1 and 2 fail, chain 3 passes
+
+``make scan-flush-spares-selftest`` needs no build, and CI runs it. Its
+case, ``tests/cases/spares/scan_misnamed.v``, holds one chain of three
+flops whose middle flop is a connected spare, an unconnected cluster, and
+a scan flop tied like a spare but named ``idle_flop``. It must fail with
+only ``idle_flop`` off the chain::
+
+  ltj_engine: 1 chains, 4 scan flops with 1 connected spares, 1 unconnected spare flops left out, 259 shift cycles
+  FAULT 1 scan flops are on no chain, first ['idle_flop']
 
 The fault file cuts chain 0 at its 100th flop (SI tied low), puts an
 inverter into the link before the 500th flop of chain 1, and ties the

@@ -62,7 +62,7 @@ def read_table(path):
     if reader.fieldnames != ["kind", "pin", "master", "clock", "late_ps", "early_ps", "slew_ps"]:
         raise Unreadable(f"{path}: unexpected columns {reader.fieldnames}")
     for number, row in enumerate(reader, start=2):
-        if row["kind"] not in ("port", "tap", "register", "macro"):
+        if row["kind"] not in ("port", "tap", "register", "macro", "spare"):
             raise Unreadable(f"{path} line {number}: unknown kind {row['kind']}")
         if row["clock"] != "-":
             try:
@@ -97,6 +97,11 @@ class Verdicts:
 
 def sinks_of(rows, clock):
     return [row for row in rows if row["kind"] in ("register", "macro") and row["clock"] == clock]
+
+
+# Unconnected spares are listed apart and are no sinks
+def spare_note(rows):
+    return f"{sum(row['kind'] == 'spare' for row in rows)} unconnected spare clock pins left out"
 
 
 def unclocked(rows, verdicts, level):
@@ -203,14 +208,15 @@ def main():
         tap_slew = sum(row["slew"] for row in taps) / len(taps)
         engine_header, engine_rows = measure("engine", args, args.engine, args.engine_sdc, args.engine_spef,
                                              clock_slew=tap_slew)
-        print(f"top        {top_header['database']} ({top_header['design']}), parasitics {top_header['parasitics']}")
+        print(f"top        {top_header['database']} ({top_header['design']}), parasitics {top_header['parasitics']}, "
+              f"{spare_note(top_rows)}")
         print(f"partition  {engine_header['database']} ({engine_header['design']}), parasitics "
-              f"{engine_header['parasitics']}, clk slew {tap_slew:.1f} ps as at the taps")
+              f"{engine_header['parasitics']}, clk slew {tap_slew:.1f} ps as at the taps, {spare_note(engine_rows)}")
         judge_top(top_rows, engine_rows, verdicts, taps)
     else:
         engine_header, engine_rows = measure("engine", args, args.engine, args.engine_sdc, args.engine_spef)
         print(f"partition  {engine_header['database']} ({engine_header['design']}), parasitics "
-              f"{engine_header['parasitics']}, clk driven as in its SDC")
+              f"{engine_header['parasitics']}, clk driven as in its SDC, {spare_note(engine_rows)}")
         judge_partition(engine_header, engine_rows, verdicts)
 
     print(f"corner {args.corner}, propagated clocks, late arrival of the rising source edge with the SDC's derates (ps)")

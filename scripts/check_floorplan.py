@@ -1,7 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
+import collections
+import math
 import os
 import re
+import statistics
 import sys
 
 import odb
@@ -22,6 +26,9 @@ KEEPOUT_UM = 20.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 KEEPOUT_FREE_BELOW = "M8"
 SCAN_PORTS = {"ltj_engine": 4, "saltpan_ltj": 8}
+SPARE_PREFIX = "spare_"
+SPARE_KINDS = ["inv0", "inv1", "nand2", "nor2", "oai22", "xor2", "buf", "hold", "flop", "tie"]
+SPARE_PITCH_UM = {"ltj_engine": 20.0, "saltpan_ltj": 25.0}
 
 # Utilization counts the netlist's cells (with the clock tree, repair and
 # hold buffers the flow adds) and the macros over the core. Taps are set by
@@ -55,13 +62,33 @@ def is_flop(master):
     return master.isCore() and master.isSequential() and not master.getName().startswith(("ICG", "DLL", "DHL"))
 
 
+# A spare cell stays out of the chains until an ECO connects it. It counts
+# as unconnected while every signal pin is open or on a net of the prefix,
+# which is its cluster's tie net.
+def unconnected_spare(inst):
+    if not inst.getName().startswith(SPARE_PREFIX):
+        return False
+    for pin in inst.getITerms():
+        net = pin.getNet()
+        if pin.getMTerm().getSigType() in ("POWER", "GROUND") or net is None:
+            continue
+        if not net.getName().startswith(SPARE_PREFIX):
+            return False
+    return True
+
+
 def check_common(block, config, level):
     top_layer = PARTITION_TOP_LAYER if level == "ltj_engine" else TOP_TOP_LAYER
     judge(config.get("MAX_ROUTING_LAYER") == top_layer, f"MAX_ROUTING_LAYER is {config.get('MAX_ROUTING_LAYER')}, target {top_layer}")
 
-    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    flops, spares = [], []
+    for inst in block.getInsts():
+        if is_flop(inst.getMaster()):
+            (spares if unconnected_spare(inst) else flops).append(inst)
+    connected = [inst for inst in flops if inst.getName().startswith(SPARE_PREFIX)]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
-    judge(flops and not plain, f"{len(flops)} flip-flops, {len(plain)} without scan (first: {plain[:3]})")
+    judge(flops and not plain, f"{len(flops)} flip-flops with {len(connected)} connected spares, {len(plain)} without scan "
+          f"(first: {plain[:3]}); {len(spares)} unconnected spare flip-flops left out")
 
     scan_enable = block.findBTerm("scan_en")
     unconnected = []
@@ -213,15 +240,26 @@ def check_engine(block, config, stage):
 # south partition of one column. The vertical spine between the columns holds
 # the top's logic and macros, so it is measured but not held to the channel
 # width.
+COLUMNS = {"west": ("u_engine0", "u_engine3"), "east": ("u_engine1", "u_engine2")}
+
+
+def channel_arms(boxes):
+    arms = {}
+    for side, (north, south) in COLUMNS.items():
+        upper, lower = boxes[north], boxes[south]
+        arms[side] = odb.Rect(max(upper.xMin(), lower.xMin()), lower.yMax(), min(upper.xMax(), lower.xMax()), upper.yMin())
+    return arms
+
+
 def check_channels(block, boxes):
-    columns = {"west": ("u_engine0", "u_engine3"), "east": ("u_engine1", "u_engine2")}
-    for side, (north, south) in columns.items():
+    arms = channel_arms(boxes)
+    for side, (north, south) in COLUMNS.items():
         upper, lower = boxes[north], boxes[south]
         judge(upper.xMin() == lower.xMin() and upper.xMax() == lower.xMax(),
               f"{north} and {south} stand in one column ({um(block, upper.xMin()):.3f} and {um(block, lower.xMin()):.3f} um)")
         width = um(block, upper.yMin() - lower.yMax())
         judge(0 < width <= CHANNEL_MAX_UM, f"{side} channel {width:.3f} um wide, at most {CHANNEL_MAX_UM:g}")
-        arm = odb.Rect(max(upper.xMin(), lower.xMin()), lower.yMax(), min(upper.xMax(), lower.xMax()), upper.yMin())
+        arm = arms[side]
         blocks = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock() and overlaps(inst.getBBox(), arm)]
         judge(not blocks, f"{side} channel plain, {len(blocks)} macros or partitions in it (first: {blocks[:3]})")
     spine = um(block, boxes["u_engine1"].xMin() - boxes["u_engine0"].xMax())
@@ -241,13 +279,16 @@ def covers(box, area):
 # below the north edge. It takes no cell and no signal wire or via below M8,
 # while power straps may cross it. On the routed top every segment, via and
 # patch of each signal net is read, and special wires of signal nets too.
-def check_keepout(block, stage):
+def keepout_box(block):
     die = block.getDieArea()
-    dbu = block.getDbUnitsPerMicron()
     centre_x = (die.xMin() + die.xMax()) // 2
     centre_y = die.yMax() - die.dy() // 4
-    half = round(KEEPOUT_UM / 2 * dbu)
-    keepout = odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+    half = round(KEEPOUT_UM / 2 * block.getDbUnitsPerMicron())
+    return odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half)
+
+
+def check_keepout(block, stage):
+    keepout = keepout_box(block)
     where = (f"({um(block, keepout.xMin()):.3f}, {um(block, keepout.yMin()):.3f}) to "
              f"({um(block, keepout.xMax()):.3f}, {um(block, keepout.yMax()):.3f}) um")
     # one unit of rounding either way
@@ -362,6 +403,153 @@ def check_top(block, config, stage):
         judge(found, f"pin {term.getName()} on the {side} edge")
 
 
+# SPARE CELLS
+# Clusters are named spare_x<column>_y<row>_<kind>, one cell of each kind. A
+# square grid of pitch P gives one cluster to each P x P square of the area
+# that it serves, so that area over P squared, rounded up, is the least
+# count. The area is the partition's core rows outside macros and halos, and
+# at the top the rows of the vertical spine outside macros, partitions, halos
+# and the keep-out.
+def check_spares(block, config, level):
+    pitch = SPARE_PITCH_UM[level]
+    halo = {}
+    for axis in ("X", "Y"):
+        value = config.get(f"MACRO_ROWS_HALO_{axis}")
+        if value is None:
+            raise Unreadable(f"no MACRO_ROWS_HALO_{axis} in the config, so the macro halos are unknown")
+        halo[axis] = round(float(value) * block.getDbUnitsPerMicron())
+    blocks = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    halos = [odb.Rect(box.xMin() - halo["X"], box.yMin() - halo["Y"], box.xMax() + halo["X"], box.yMax() + halo["Y"])
+             for box in (inst.getBBox() for inst in blocks)]
+    avoid = {"a macro halo": halos}
+    west, east = None, None
+    if level == "saltpan_ltj":
+        boxes = {inst.getName(): inst.getBBox() for inst in blocks if inst.getMaster().getName() == "ltj_engine"}
+        if sorted(boxes) != sorted(name for pair in COLUMNS.values() for name in pair):
+            raise Unreadable(f"partitions {sorted(boxes)} found, so the spine is unknown")
+        west = max(boxes[name].xMax() for name in COLUMNS["west"])
+        east = min(boxes[name].xMin() for name in COLUMNS["east"])
+        avoid["the keep-out"] = [keepout_box(block)]
+        avoid["a horizontal channel"] = list(channel_arms(boxes).values())
+        region = (f"spine rows from x {um(block, west):.3f} to {um(block, east):.3f} um outside macros, partitions, "
+                  f"their halos and the keep-out")
+    else:
+        region = "core rows outside macros and their halos"
+
+    # Row segments of the region
+    cuts = halos + avoid.get("the keep-out", [])
+    segments, area = [], 0.0
+    for row in block.getRows():
+        box = row.getBBox()
+        spans = [(box.xMin() if west is None else max(box.xMin(), west), box.xMax() if east is None else min(box.xMax(), east))]
+        for cut in cuts:
+            if cut.yMin() < box.yMax() and cut.yMax() > box.yMin():
+                spans = [piece for x0, x1 in spans for piece in ((x0, min(x1, cut.xMin())), (max(x0, cut.xMax()), x1))
+                         if piece[1] > piece[0]]
+        for x0, x1 in spans:
+            segments.append((box.yMin(), box.yMax(), x0, x1))
+            area += um(block, x1 - x0) * um(block, box.dy())
+
+    # Clusters
+    pattern = re.compile(rf"({SPARE_PREFIX}x(\d+)_y(\d+))_({'|'.join(SPARE_KINDS)})")
+    clusters, stray = collections.defaultdict(list), []
+    for inst in block.getInsts():
+        if inst.getName().startswith(SPARE_PREFIX):
+            match = pattern.fullmatch(inst.getName())
+            if match:
+                clusters[(match[1], int(match[2]), int(match[3]))].append((match[4], inst))
+            else:
+                stray.append(inst.getName())
+    incomplete, unplaced, misplaced, centres, indexed = [], [], collections.defaultdict(list), [], []
+    for (name, column, row), members in sorted(clusters.items()):
+        kinds = sorted(kind for kind, _ in members)
+        if kinds != sorted(SPARE_KINDS):
+            missing = [kind for kind in SPARE_KINDS if kind not in kinds]
+            doubled = sorted({kind for kind in kinds if kinds.count(kind) > 1})
+            incomplete.append(f"{name} without {' '.join(missing) or 'none'}" + (f", two of {' '.join(doubled)}" if doubled else ""))
+        placed = [inst.getBBox() for _, inst in members if inst.isPlaced()]
+        if len(placed) < len(members):
+            unplaced.append(name)
+        for where, areas in avoid.items():
+            if any(overlaps(box, other) for box in placed for other in areas):
+                misplaced[where].append(name)
+        if placed:
+            centres.append(((min(box.xMin() for box in placed) + max(box.xMax() for box in placed)) / 2,
+                            (min(box.yMin() for box in placed) + max(box.yMax() for box in placed)) / 2))
+            indexed.append((column, row) + centres[-1])
+
+    needed = math.ceil(area / pitch ** 2)
+    judge(len(clusters) >= needed, f"{len(clusters)} spare clusters, at least {needed} for {area:.0f} um2 of {region} "
+          f"at a pitch of {pitch:g} um")
+    judge(not stray, f"{len(stray)} cells of the prefix {SPARE_PREFIX} outside the cluster naming (first: {stray[:3]})")
+    judge(not incomplete, f"{len(incomplete)} spare clusters without one cell of each of the {len(SPARE_KINDS)} kinds "
+          f"(first: {incomplete[:2]})")
+    judge(not unplaced, f"{len(unplaced)} spare clusters with cells not placed (first: {unplaced[:3]})")
+    for where in avoid:
+        judge(not misplaced[where], f"{len(misplaced[where])} spare clusters in {where} (first: {misplaced[where][:3]})")
+
+    # Grid points
+    # The grid's origin is the median over the clusters of each centre less
+    # its column or row times the pitch. Every grid point that lies on a row
+    # of the region calls for the cluster of its name.
+    if indexed:
+        step = pitch * block.getDbUnitsPerMicron()
+        origin_x = statistics.median(x - column * step for column, _, x, _ in indexed)
+        origin_y = statistics.median(y - row * step for _, row, _, y in indexed)
+        called = set()
+        for low, high, x0, x1 in segments:
+            row = math.ceil((low - origin_y) / step)
+            if origin_y + row * step < high:
+                columns = range(math.ceil((x0 - origin_x) / step), math.floor((x1 - origin_x) / step) + 1)
+                called.update((column, row) for column in columns)
+        missing = [f"{SPARE_PREFIX}x{column}_y{row}" for column, row in sorted(called - {key[1:] for key in clusters})]
+        judge(not missing, f"{len(missing)} of {len(called)} grid points on the region's rows without their cluster (first: "
+              f"{missing[:3]}), grid origin ({um(block, origin_x):.3f}, {um(block, origin_y):.3f}) um from the clusters' names "
+              f"and places")
+    if not centres or not segments:
+        judge(False, f"{len(centres)} placed spare clusters and {len(segments)} row segments, so no distance was measured "
+              f"over the {region}")
+        return
+    distance, x, y = farthest_point(segments, centres)
+    judge(um(block, distance) <= pitch, f"largest distance {um(block, distance):.2f} um from a row point, at ({um(block, x):.3f}, "
+          f"{um(block, y):.3f}) um, to the nearest spare cluster centre, at most {pitch:g} um, over the {region} "
+          f"(points on each row's centre line)")
+
+
+# Along one row the squared distance to each cluster centre is a parabola in
+# x. Their lower envelope is built exactly, and its largest value on a
+# segment lies at an end or where the nearest centre changes.
+def farthest_point(segments, centres):
+    by_row = collections.defaultdict(list)
+    for low, high, x0, x1 in segments:
+        by_row[(low + high) / 2].append((x0, x1))
+    worst = (-1.0, None, None)
+    for y, spans in by_row.items():
+        nearest = {}
+        for x, centre_y in centres:
+            nearest[x] = min(nearest.get(x, math.inf), (centre_y - y) ** 2)
+        kept, starts = [], []
+        for x in sorted(nearest):
+            start = -math.inf
+            while kept:
+                kept_x, kept_c = kept[-1]
+                start = (nearest[x] + x * x - kept_c - kept_x * kept_x) / (2 * (x - kept_x))
+                if start > starts[-1]:
+                    break
+                kept.pop()
+                starts.pop()
+                start = -math.inf
+            kept.append((x, nearest[x]))
+            starts.append(start)
+        for x0, x1 in spans:
+            for point in [x0, x1] + [start for start in starts if x0 < start < x1]:
+                centre_x, offset = kept[bisect.bisect_right(starts, point) - 1]
+                squared = (point - centre_x) ** 2 + offset
+                if squared > worst[0]:
+                    worst = (squared, point, y)
+    return math.sqrt(worst[0]), worst[1], worst[2]
+
+
 class Unreadable(Exception):
     pass
 
@@ -408,6 +596,7 @@ def main():
         check_engine(block, config, stage)
     else:
         check_top(block, config, stage)
+    check_spares(block, config, arguments.level)
     for line in notes + failures:
         if line.startswith("FAIL") or arguments.v:
             print(line)

@@ -159,6 +159,30 @@ if {[llength $port] != 1} {
 }
 write_pin $out port [sta::get_port_pin $port] -
 
+# A spare cell counts as unconnected while every signal pin is open or on a
+# net of the prefix, which is its cluster's tie net. Its clock pin is
+# written as a spare and is no sink; once an ECO connects it, it is a
+# register like any other.
+proc unconnected_spare {block name} {
+  if {![string match spare_* $name]} {
+    return 0
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [[$pin getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![string match spare_* [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Partition taps, then every register, latch and SRAM clock pin. Clock
 # gates are part of the tree, not sinks.
 set taps 0
@@ -169,9 +193,16 @@ foreach inst [$block getInsts] {
   }
 }
 set sinks 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
   if {$master eq $partition} {
+    continue
+  }
+  if {[unconnected_spare $block [get_full_name $cell]]} {
+    puts $out "spare,[get_full_name $pin],$master,-,,,"
+    incr spares
     continue
   }
   set kind [expr {[dict exists $macro_masters $master] ? "macro" : "register"}]
@@ -179,4 +210,4 @@ foreach pin [all_registers -clock_pins] {
   incr sinks
 }
 close $out
-puts "clock_arrivals: $sinks sinks and $taps taps at $corner, parasitics $parasitics, in $::env(CHECK_OUT)"
+puts "clock_arrivals: $sinks sinks, $spares unconnected spares and $taps taps at $corner, parasitics $parasitics, in $::env(CHECK_OUT)"

@@ -9,6 +9,7 @@ import sys
 
 PATTERN_BITS = 256  # random bits compared beyond the longest chain
 SEED = 20
+SPARE_PREFIX = "spare_"
 
 
 def fail(message):
@@ -182,6 +183,7 @@ class Design:
         self.modules = modules
         self.top = modules[top]
         self.hierarchy = []  # (instance path, master)
+        self.spares = set()  # cell numbers of unconnected spares
         self.flatten(self.top, "")
         self.loads = collections.defaultdict(list)
         for number, (_, _, pins) in enumerate(self.cells):
@@ -236,6 +238,12 @@ class Design:
                     else:
                         for index, bit in enumerate(bits):
                             pins[f"{pin}[{len(bits) - 1 - index}]"] = self.bit_net(prefix, bit)
+                # A spare is unconnected while its pins are open, constant or
+                # on nets of the prefix (its cluster's tie net). It is on no
+                # chain until an ECO connects it.
+                if name.startswith(SPARE_PREFIX) and all(bit.startswith((SPARE_PREFIX, "1'b"))
+                                                         for bits in connections.values() for bit in bits):
+                    self.spares.add(len(self.cells))
                 self.cells.append((path, master, pins))
 
 
@@ -337,7 +345,8 @@ def trace_chains(design, label):
             faults.append(f"{inverters} inverters in its links, so its inversion differs from the stitching's")
         chains[chain] = {"flops": flops, "lockups": lockups, "inverters": inverters, "faults": faults}
 
-    scan_flops = [number for number, (_, master, _) in enumerate(design.cells) if is_scan_flop(master)]
+    scan_flops = [number for number, (_, master, _) in enumerate(design.cells)
+                  if is_scan_flop(master) and number not in design.spares]
     orphans = [design.cells[number][0] for number in scan_flops if number not in owner]
     return chains, scan_flops, orphans
 
@@ -566,7 +575,10 @@ def main():
 
     # VERDICT
     failures = 0
-    print(f"{arguments.top}: {len(chains)} chains, {len(scan_flops)} scan flops, {cycles} shift cycles")
+    spares = sum(is_scan_flop(design.cells[number][1]) for number in design.spares)
+    connected = sum(design.cells[number][0].rsplit("/", 1)[-1].startswith(SPARE_PREFIX) for number in scan_flops)
+    print(f"{arguments.top}: {len(chains)} chains, {len(scan_flops)} scan flops with {connected} connected spares, "
+          f"{spares} unconnected spare flops left out, {cycles} shift cycles")
     print(f"{'chain':>5} {'flops':>6} {'lockups':>7} {'inverts':>7} {'measured':>13}  segments")
     for chain, record in chains.items():
         length = len(record["flops"])
@@ -600,7 +612,8 @@ def main():
         failures += 1
     if failures:
         fail(f"{failures} faults in {arguments.top}")
-    print(f"scan flush: PASS, {arguments.top}: {len(chains)} chains, {len(scan_flops)} scan flops, every one shifted")
+    print(f"scan flush: PASS, {arguments.top}: {len(chains)} chains, {len(scan_flops)} scan flops, every one shifted, "
+          f"{spares} unconnected spare flops left out")
 
 
 if __name__ == "__main__":

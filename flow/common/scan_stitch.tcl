@@ -22,10 +22,26 @@ if {$chain_count == 0 || $chain_count != [dict size $chain_outputs]} {
   error "scan stitch: [dict size $chain_inputs] scan inputs and [dict size $chain_outputs] scan outputs"
 }
 
+# A spare is unconnected while every signal pin is open or on a net of the
+# prefix, which is its cluster's tie net. Spares go in after stitching, and
+# one found here unconnected stays off the chains.
+proc unconnected_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND} && ![string match spare_* [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Scan flops by location
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [unconnected_spare $inst]} {
     continue
   }
   if {![$inst isPlaced]} {

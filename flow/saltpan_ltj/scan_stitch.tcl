@@ -182,13 +182,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A spare is unconnected while every signal pin is open or on a net of the
+# prefix, which is its cluster's tie net. Spares go in after stitching, and
+# one found here unconnected stays off the chains.
+proc unconnected_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND} && ![string match spare_* [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # TOP SEGMENTS
 # The top's own scan flops, by the clock they are on. A core segment comes
 # first in each chain, behind the engine's chains, and a control segment last.
 set core_flops {}
 set control_flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [unconnected_spare $inst]} {
     continue
   }
   switch [clock_root [$inst findITerm CLK]] {

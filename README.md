@@ -110,6 +110,8 @@ everything is built; it may be a link to a larger disk.
 | `make scan-flush-engine`, `make scan-flush-top` | shifts a pattern through every scan chain in Verilator |
 | `make flat-timing FLAT_CORNER=slow` | flat timing of the top with four partitions in sta (also `fast`) |
 | `make scan-flush-selftest`, `make flat-timing-selftest` | shows that these two fail on bad cases |
+| `make scan-flush-spares-selftest` | the scan flush on a small case with spare cells, which must fail on a tied flop outside the prefix |
+| `make spare-cases` | regenerates the spare-cell cases in `tests/cases/spares/` from their script |
 | `make early` | `signoff run --early` on both levels |
 
 A stage of the flow runs again only when the content of its inputs changes.
