@@ -52,7 +52,7 @@ ENGINE_ORFS_ROUTE = ENGINE_REPORTS=$(abspath $(ENGINE_BUILD)) $(MAKE) -j1 --no-p
 # CLOCK TREE
 ENGINE_HASH_cts = { openroad -version; \
   cat $(ENGINE_BUILD)/place.done flow/ltj_engine/cts_pre.tcl flow/ltj_engine/cts_post.tcl \
-    flow/ltj_engine/report_stage.tcl; \
+    flow/ltj_engine/clock_gates.tcl flow/ltj_engine/report_stage.tcl; \
   sed '/^\# ROUTING$$/,$$d' $(ENGINE_ROUTE_CONFIG); } | sha256sum
 ENGINE_RUN_cts = $(ENGINE_ORFS_ROUTE) do-cts && \
   cp $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_BUILD)/cts.odb

@@ -35,6 +35,9 @@ foreach entry $::engine_sram_clocks {
     $sinks [[$register getInst] getName] [expr {$distance / $dbu}]]
 }
 
+# CLOCK GATES
+source $::env(ENGINE_FLOW)/clock_gates.tcl
+
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
 source $::env(ENGINE_SDC)

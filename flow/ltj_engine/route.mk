@@ -13,6 +13,10 @@ export ENGINE_FLOW
 export PRE_CTS_TCL = $(ENGINE_FLOW)/cts_pre.tcl
 export ENGINE_SRAM_LEAF_REACH = 30
 
+# Clock gates that the tree builder piles onto one spot are spread on a grid
+# of this pitch (um), ten rows, with their root buffers.
+export ENGINE_GATE_PITCH = 2.7
+
 # Port paths launch and capture on different taps of the top's tree, so the
 # flow's SDC asks them for this much more hold (ps) than the other paths.
 # At 20 ps the tile-word inputs kept 0.3 ps of setup at global route.
