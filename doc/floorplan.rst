@@ -167,3 +167,73 @@ flops each, both ends at the east edge), the design is repaired for slew,
 capacitance and fanout, and detailed placement legalizes it. The placed
 design is checked for unconstrained endpoints, legal macros and connected
 supplies before it is saved.
+
+Spare cells
+-----------
+
+The partition carries spare gates, so that a late fix can be made in metal
+alone. They stand in clusters of ten cells on a grid of 20 um over the whole
+core. The paths of the partition keep about 18 ps of setup, and at this
+pitch every row site lies within 10 um of a grid line in x and in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``hold``
+     - ``HB4xp67_ASAP7_75t_R``
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+
+Each master is the most used of its kind in the released netlists of both
+levels, in the flavour used most, and the flop is the design's scan flop.
+
+- The grid has as many points as cover the core at the pitch and is
+  centred on it, which gives 7 columns and 10 rows over 139.104 by
+  194.94 um.
+- A cluster takes two adjacent rows over 2.2 um. It goes to the free place
+  nearest its grid point, at most 10 um away in x and in y, clear of the
+  macros and taps. The rows are already cut at the 2 um macro halos, so no
+  cluster sits in a halo. The partition has no placement blockage, and its
+  lane channels hold the lanes' logic, so they take spares like the centre.
+- A grid point with no free place in reach gets no cluster. Ten of the 70
+  points lie on the banks of lanes 0 and 2 or on the cursor stack, which
+  leaves 60 clusters and 600 cells, 1.2% of the partition's 49,491 cells at
+  global routing of the first run with spares. The farthest row site lies
+  20.3 um (x plus y) from a cluster.
+- A cluster is named ``spare_x<col>_y<row>``, with two-digit grid column and
+  row counted from the south-west corner, and its cells add their kind
+  (``spare_x03_y04_nand2``). Every input, the flop's clock, scan enable and
+  scan input among them, is tied to the cluster's TIELO on the net
+  ``spare_x<col>_y<row>_tie_lo``, and every output is open.
+- A tie net carries 18 inputs and at most 15.5 fF. TIELO has no timing arc
+  and no capacitance limit in the kit, and the slew at the inputs stays far
+  under their limit, so one tie cell serves a cluster. The flow stops if a
+  spare pin is ever over a slew or capacitance limit.
+
+The spares go in at the end of the scan stitch hook, after global
+placement, so no chain holds them and no clock reaches them. Every spare but
+the flop has dont_touch, and so has every tie net. The flop stays free,
+because a dont_touch flop stops the clock tree builder (ODB-0370). After the
+first detailed placement every spare is FIRM and its place is recorded in
+``build/ltj_engine/spares_placed.txt``. Global routing and the final report
+stop the flow if a spare has moved, changed its master or orientation, or
+lost its status. The ECO stage makes no change on a spare, and stops if its
+repair removes or resizes one. The spare list
+(instance, master, lower-left corner in um, orientation) is a hand-off view,
+``ltj_engine.spares.txt``, checked against the GDS and the netlist.

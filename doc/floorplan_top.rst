@@ -398,6 +398,44 @@ result-queue macros (7.6 mV), fed through the spine's M5 straps that cross
 their M4 supply lines. With M7 straps 5.4 um from the centre line, cut by
 the keep-out, the drop was 0.97% and 1.01%, at those macros.
 
+Spare cells
+-----------
+
+The top carries spare gates for late fixes in metal alone, in the same
+clusters of ten cells as the partition (Floorplan of the join-engine
+partition, section Spare cells). A cluster holds two inverters, NAND2,
+NOR2, OAI22, XOR2, a buffer, a hold buffer, the design's scan flop and a
+TIELO that ties every input. They stand on a grid of 25 um
+over the vertical spine only, since the horizontal arms are plain channels.
+The spine is 95.958 um wide and, with the partition outline of
+141.264 x 197.10 um, 404.19 um tall, so the grid has 4 columns and 17 rows,
+centred on it.
+
+- A cluster goes to the free place nearest its grid point, at most 12.5 um
+  away in x and in y. Rows are cut at the 1 um macro halos and through the
+  keep-out, and the keep-out is a placement blockage as well, so no cluster
+  sits in either.
+- The spares also keep clear of a band 3 um wide along the centre line and
+  of bands 3 um tall across the spine at the crossing and at the four
+  partitions' ``clk`` pins. The clock tree stage puts the trunk's buffers,
+  the bar heads, the taps and the pin buffers there, and a FIRM spare on one
+  of those sites would push one buffer of a mirrored pair aside.
+  ``htree.tcl`` passes over a site that a fixed cell takes for the nearest
+  free one in its row and says so (FLW-0948).
+- Six points lie on the staging macros at the south ends of the outer
+  columns and get no cluster. That leaves 62 clusters and 620 cells. The
+  farthest row site in the spine lies 25.5 um (x plus y) from a cluster.
+- The 620 cells were 1.8% of the top's 35,134 cells at global routing of
+  the first run with spares. The spine needs 68 points at 25 um, while 1%
+  of the top's cells would fill only 35 clusters. We keep the pitch, since
+  a late fix needs a spare near its path, and take the larger share.
+
+Names, ties, dont_touch, the FIRM status after the first detailed
+placement, the check at global routing and at the final report, and the
+hand-off list ``saltpan_ltj.spares.txt`` are as in the partition. The hold
+repair of ``hold_modes.tcl`` takes no spare back from its sessions and
+stops if a session has changed one, and ``onto_rows.tcl`` moves none.
+
 Clock tree plan
 ---------------
 
