@@ -14,6 +14,7 @@ module saltpan_ltj_tb;
   localparam logic [11:0] PROGRAM      = 12'h020;
   localparam logic [11:0] SPLIT        = 12'h024;
   localparam logic [11:0] BAD_TILE     = 12'h028;
+  localparam logic [11:0] REVISION     = 12'h02C;
   localparam logic [11:0] CYCLES_LO    = 12'h030;
   localparam logic [11:0] PROBES_LO    = 12'h040;   // + 16 per engine
   localparam logic [11:0] TUPLES_LO    = 12'h048;   // + 16 per engine
@@ -43,6 +44,14 @@ module saltpan_ltj_tb;
   logic        ctrl_rst_n;
   longint      cycle;
   longint      watchdog_cycles;
+
+  // Metal revision of the layout under test, 0 unless a metal-only ECO moved it
+  logic [7:0] metal_revision;
+
+  initial begin
+    metal_revision = 8'd0;
+    void'($value$plusargs("metal_revision=%h", metal_revision));
+  end
 
   initial begin
     period_ns = 1.25;
@@ -623,9 +632,12 @@ module saltpan_ltj_tb;
 
   task automatic register_checks();
     expect_register(CTRL, 32'hffffffff, 32'h0, "CTRL reads 0");
-    expect_register(12'h02C, 32'hffffffff, 32'h0, "unmapped 0x02C");
-    csr_write(12'h02C, 32'hdeadbeef);
-    expect_register(12'h02C, 32'hffffffff, 32'h0, "unmapped 0x02C after a write");
+    expect_register(12'h038, 32'hffffffff, 32'h0, "unmapped 0x038");
+    csr_write(12'h038, 32'hdeadbeef);
+    expect_register(12'h038, 32'hffffffff, 32'h0, "unmapped 0x038 after a write");
+    expect_register(REVISION, 32'hffffffff, {16'h4C54, 8'h11, metal_revision}, "REVISION");
+    csr_write(REVISION, 32'hdeadbeef);
+    expect_register(REVISION, 32'hffffffff, {16'h4C54, 8'h11, metal_revision}, "REVISION after a write");
     expect_register(12'hFFC, 32'hffffffff, 32'h0, "unmapped 0xFFC");
     csr_write(ID, 32'h12345678);
     check_identity();
