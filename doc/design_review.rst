@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each row gives a failing
 case that they could show, its severity, the fix now in the specification,
 and the test or run that covers it. Rows R15 to R19 come from a second
-reading of the plan.
+reading of the plan, and rows E1 to E5 from a reading of the plan for
+release 1.1, which adds spare cells, a metal revision and a metal-only ECO
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -111,3 +113,28 @@ reading of the plan.
      - serious
      - A beat transfers whenever ``valid`` is 1, and ``ready`` means room for the registered round trip (8 beats).
      - RTL assertions that no receiving queue overflows; bench runs ``stall`` and ``ring``
+   * - E1
+     - A tied spare scan flop present at stitching stopped the top's stitch script or was chained by the partition's and never clocked; added after stitching, it failed the floorplan check's chain count, the scan flush and the clock tree check.
+     - serious
+     - Spares go in after stitching under the prefix ``spare_``. Stitching and the chain and clock checks leave out unconnected spares of that prefix and count any that an ECO has connected.
+     - floorplan check at placement (CI) and on the final layouts, scan flush of both levels and clock tree check in the release run; self-tests ``floorplan_spare_misnamed``, ``floorplan_spare_removed``, ``floorplan_spare_top``, ``clock_spare_misnamed`` and ``scan-flush-spares-selftest``
+   * - E2
+     - The metal-revision bits did not survive synthesis: the read mux folded constant bits, tie mapping shared one tie cell, and the open tie of a pair was removed as dead logic.
+     - serious
+     - Each bit comes from its own kept tie pair in ``ltj_metal_revision``, which the read mux reads. Both cells are dont_touch from synthesis on and placed side by side.
+     - metal-revision check on the top's final layout (``make own-checks-top``) and its self-tests; bench read of ``REVISION``
+   * - E3
+     - A routed ECO moved wires that the ``frozen`` check forbids, because the detailed router reroutes neighbours and clock trunks and the ECO stage of release 1.0 removed and placed fill again. Tap arrivals could drift unjudged.
+     - serious
+     - The ECO stage routes only its own nets with every other net held as special wiring, and leaves fill alone. The tap report and flat timing join the drill's pass rule.
+     - the drill's sign-off with ``frozen`` and ``equiv``, tap report and flat timing at both corners (``make eco-drill``)
+   * - E4
+     - A drill on a control register at 400 MHz proved only the least constrained case, and flavour swaps, which change base layers, were taken as an ECO tool.
+     - moderate
+     - Partition clusters at most about 20 um apart with the flop and buffer flavours that the design uses. The drill changes the partition's control path and carries it through new views, the top's sign-off over four instances and flat timing, with the top's metal revision moved to 1 in the same round.
+     - the drill's sign-off at both levels and flat timing (``make eco-drill``)
+   * - E5
+     - ``make signoff`` took 4 h 42 min, and spares add pins to a partition route of 1 h 56 min.
+     - moderate
+     - The drill is a target of its own, run from the released databases and never part of ``make signoff``. The partition's route hotspot (32 clock gates and their root buffers packed into 7 x 11 um by the tree builder) is fixed at its cause by spreading the gates.
+     - the release 1.1 run's time, recorded in runs/
