@@ -31,6 +31,21 @@ CROSSED_CYCLE = model.Query(("a", "b", "c", "d"), (
     model.Atom("U", ("c", "d"), (3,)),
 ))
 
+# Triangle listing with S in lane 3 and its copy in lane 1, so odd contexts use lane 1
+TRIANGLE_SWAPPED = model.Query(("a", "b", "c"), (
+    model.Atom("R", ("a", "b"), (0,)),
+    model.Atom("S", ("b", "c"), (3, 1)),
+    model.Atom("T", ("a", "c"), (2,)),
+))
+
+# Lane 0 takes part in levels 0 and 2 and skips level 1, so level 2 opens its child range from
+# the stack row of level 1 after every pop.
+TRIANGLE_SKIP = model.Query(("a", "b", "c"), (
+    model.Atom("R", ("a", "c"), (0,)),
+    model.Atom("S", ("a", "b"), (1,)),
+    model.Atom("T", ("b", "c"), (2,)),
+))
+
 EMPTY_RANGE = (0, 0)
 OVERFLOW_RANGE = (0xF0, 0x20)     # start + count is 272, past the tile
 
@@ -346,7 +361,7 @@ def tail_case():
                 targets={"tiles": (12, 12), "units": (60, 60), "least probes per tile": (700, None)})
 
 
-def narrow_case():
+def narrow_case(name="narrow", query=TRIANGLE, shift=0):
     # Ranges of one node. In each tile the S trie holds one b, and some a of R has only b keys
     # above it, so the second cursor of level 1 opens at the end of its range below the first.
     rng = random.Random("narrow")
@@ -362,7 +377,7 @@ def narrow_case():
         s_c = 5000000 + 1000 * tile + rng.randrange(1, 900)
         relation_s.add((s_b, s_c))
         for index, a in enumerate(first_keys):
-            pattern = index % 3
+            pattern = (index + shift) % 3
             if pattern == 0:
                 # b keys above the one b of S
                 relation_r.update((a, s_b + offset) for offset in rng.sample(range(1, 90), 2))
@@ -376,8 +391,40 @@ def narrow_case():
                 relation_r.add((a, s_b - rng.randrange(1, 90)))
                 relation_t.add((a, s_c + 7))
     relations = {"R": relation_r, "S": relation_s, "T": relation_t}
-    return Case("narrow", TRIANGLE, relations, slices, split=1, reduce="once",
+    return Case(name, query, relations, slices, split=1, reduce="once",
                 targets={"tiles": (8, 8), "tuples": (4, None)})
+
+
+def narrow_swapped_case():
+    # The narrow case with odd contexts on lane 1 and even ones on lane 3, and the patterns moved
+    # on by one unit, so that other contexts meet the open at the end of the range
+    return narrow_case("narrow_swapped", TRIANGLE_SWAPPED, shift=1)
+
+
+def skip_case():
+    # Every a has one c in R, so the child ranges of lane 0 hold one node each at consecutive
+    # positions, and three b in S that all occur in T. Level 2 then opens lane 0 three times for
+    # each a, twice from a restored stack row, and lane 0 always ends its level by a seek that
+    # starts at the end of its one-node range.
+    rng = random.Random("skip")
+    keys = iter(sorted(rng.sample(range(1, model.KEY_MASK), 400)))
+    b_keys = [next(keys) for _ in range(30)]
+    c_keys = [next(keys) for _ in range(120)]
+    relation_r = set()
+    relation_s = set()
+    relation_t = set()
+    slices = []
+    for _ in range(2):
+        first_keys = sorted(next(keys) for _ in range(32))
+        for a in first_keys:
+            relation_r.add((a, rng.choice(c_keys[20:100])))
+            relation_s.update((a, b) for b in rng.sample(b_keys, 3))
+        slices.append(first_keys)
+    for b in b_keys:
+        relation_t.update((b, c) for c in rng.sample(c_keys, 6))
+    relations = {"R": relation_r, "S": relation_s, "T": relation_t}
+    return Case("skip", TRIANGLE_SKIP, relations, slices, split=1, reduce="none",
+                targets={"tiles": (2, 2), "units": (64, 64), "tuples": (4, None)})
 
 
 def second_level(rng, b_count, c_count, per_b):
@@ -571,7 +618,7 @@ def write_case(directory, case, tiles, program, result):
 
 
 CASES = (workload_case, single_case, ring_case, fourlevel_case, small_case, empty_case, crossed_case, tail_case,
-         narrow_case, wide_case, whole_case, ring_wait_case)
+         narrow_case, wide_case, whole_case, ring_wait_case, narrow_swapped_case, skip_case)
 
 
 def main():

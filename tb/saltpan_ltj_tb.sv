@@ -975,6 +975,79 @@ module saltpan_ltj_tb;
     $display("reset_core: reset with %0d results held in the top", held);
     setup_case("small");
     run_job(400000);
+
+    reset_at_drain_end();
+  endtask
+
+  // CORE RESET AT THE END OF A TILE LOAD
+  // A tile reaches its engine as 256 words in 256 cycles after both of its bursts are complete.
+  // A job of one tile is reset in each cycle from 256 to 271 after its last read beat, which
+  // covers the last words on the tile write bus. The next job, on the following tile at another
+  // base, is already pending and starts after the reset, and is checked in full.
+  localparam int DRAIN_FIRST = 256;
+  localparam int DRAIN_OFFSETS = 16;
+
+  int     bursts_done;
+  longint last_beat_cycle;
+
+  always @(posedge clk) begin
+    if (m_axi_rvalid && m_axi_rready && m_axi_rlast) begin
+      bursts_done <= bursts_done + 1;
+      last_beat_cycle <= cycle;
+    end
+  end
+
+  task automatic reset_at_drain_end();
+    logic [31:0] status;
+    logic [39:0] base;
+    longint target;
+    quiet_traffic();
+    load_case("narrow");
+    csr_write(IRQ_ENABLE, IRQ_DONE | IRQ_ABORTED);
+    for (int k = 0; k < DRAIN_OFFSETS; k++) begin
+      int first;
+      first = k % (u_scoreboard.case_tiles - 1);
+      @(negedge clk);
+      tile_first = first;
+      u_scoreboard.set_window(first, 1);
+      configure_job(random_base(), 24'd1);
+      clear_interrupts();
+      bursts_done = 0;
+      start_job(NO_TILE, NO_TILE);
+      while (bursts_done < 2) @(negedge clk);
+      target = last_beat_cycle + DRAIN_FIRST + k;
+
+      @(negedge clk);
+      base = random_base();
+      tile_base = base;
+      tile_first = first + 1;
+      csr_write(TILE_BASE_LO, base[31:0]);
+      csr_write(TILE_BASE_HI, {24'h0, base[39:32]});
+      csr_write(CTRL, 32'h1);
+      csr_read(STATUS, status);
+      if (!status[BUSY] || !status[START_PENDING]) fail($sformatf("STATUS %h before the reset at the end of a tile load", status));
+      if (cycle >= target) fail("the next job was not pending in time for the reset");
+      while (cycle < target) @(negedge clk);
+      rst_n = 1'b0;
+      u_scoreboard.abandon_job();
+      repeat (RESET_CYCLES) @(negedge clk);
+      rst_n = 1'b1;
+
+      u_scoreboard.set_window(first + 1, 1);
+      u_scoreboard.begin_job(32'hffffffff, 32'hffffffff);
+      u_memory.clear_statistics();
+      drop_first = NO_TILE;
+      drop_second = NO_TILE;
+      bad_tile_irq_seen = 1'b0;
+      start_call_cycle = cycle;
+      start_return_cycle = cycle;
+      wait_job_end(100000);
+      check_job(1'b0);
+    end
+    $display("reset_core: %0d core resets from %0d to %0d cycles after the last read beat of a tile, each followed by a pending job",
+             DRAIN_OFFSETS, DRAIN_FIRST, DRAIN_FIRST + DRAIN_OFFSETS - 1);
+    @(negedge clk);
+    tile_first = 0;
   endtask
 
   // Control reset alone: in mid-job, then in every clk cycle of a write and of a read, with the
@@ -1197,10 +1270,14 @@ module saltpan_ltj_tb;
 
   // Four levels twice: the cycle in its own lane order, then with the lanes crossed, so that
   // a lane returns after two levels and another lane joins at level 1 on its whole root range.
+  // Then three levels with lane 0 skipping level 1, whose one-node child ranges are opened from
+  // restored stack rows.
   task automatic test_fourlevel();
     test_case("fourlevel");
     setup_case("crossed");
     run_job(600000);
+    setup_case("skip");
+    run_job(200000);
   endtask
 
   task automatic test_empty();
@@ -1221,8 +1298,12 @@ module saltpan_ltj_tb;
     wait_job_end(20000);
     check_job(1'b0);
 
-    // Ranges of one node: a level can end at its open with no further probe
+    // Ranges of one node: a level can end at its open with no further probe. The second job
+    // moves S to lane 3 and its copy to lane 1 and the units' patterns on by one, so that other
+    // contexts, odd ones in lane 1 among them, meet a range that opens at its end.
     setup_case("narrow");
+    run_job(200000);
+    setup_case("narrow_swapped");
     run_job(200000);
   endtask
 

@@ -95,6 +95,10 @@ module ltj_merge (
     assign head_data[e] = head[127:0];
 
     overflow : assert property (@(posedge clk) disable iff (!core_rst_n) !(res_valid[e] && count == 4'd8));
+
+    // The engine registers res_ready and its beat, so a beat here needs res_ready two cycles
+    // earlier. Its end beat obeys this too, although the queue has room for it.
+    permitted : assert property (@(posedge clk) disable iff (!core_rst_n) !res_valid[e] || $past(res_ready[e], 2));
   end
 
   // TAKE
