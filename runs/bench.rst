@@ -73,6 +73,13 @@ runs at both levels are ``workload``, ``single+split``, ``stall`` (seed 11),
 specification's minimum. All twelve pass at both levels, 17.5 s of run time
 at the top and 17.0 s at the partition.
 
+Later, ``reset_core`` gained a core reset at the end of a tile load,
+``empty`` the case ``narrow_swapped`` and ``fourlevel`` the case ``skip``
+(:doc:`mutants`, run 4). With them all twelve runs passed at both levels in
+``signoff run --only lock,design,bench -j 3`` at commit e5bcef3, 16.8 s of
+run time at the top and 16.4 s at the partition. Of that, ``reset_core``
+takes 1.8 s, where it took 0.9 s before.
+
 .. list-table::
    :header-rows: 1
 
@@ -97,12 +104,51 @@ at the top and 17.0 s at the partition.
        apart, then STATUS, the reset values, cleared counters and a checked
        clean job
      - 26.7k cycles
+   * - ``reset_core``, end of a tile load
+     - 16 core resets of a job of one tile, 256 to 271 cycles after its last
+       read beat, each with the next job (the following tile of ``narrow``
+       at another base) pending, which then runs and is checked in full
+     - 25k cycles
+   * - ``narrow_swapped`` in ``empty``
+     - the ``narrow`` case with ``S`` in lane 3, its copy in lane 1 and the
+       unit patterns moved on by one, so odd contexts open a one-node range
+       at its end in lane 1
+     - 2.6k cycles
+   * - ``skip`` in ``fourlevel``
+     - a triangle query with lane 0 in levels 0 and 2 only, whose one-node
+       child ranges are opened from restored stack rows
+     - 2.2k cycles
 
 Each new test was seen to fail on a patched copy of the RTL that the old
 runs pass: ``SPLIT`` cut to eight bits (``split``), a start taken during a
 core reset and a control reset that does not abort (``reset_crossing``), and
 ``core_reset`` set with no job running (``reset_crossing``,
-``reset_random``). The copies were built outside ``rtl/``.
+``reset_random``). The copies were built outside ``rtl/``. Of the later
+tests, the end of a tile load and ``narrow_swapped`` catch a mutant each,
+and ``skip`` fails on a copy of ``ltj_lane`` whose lane 0 restores its child
+start one too high, which every other run passes.
+
+REVISION
+--------
+
+The ``small`` run reads ``REVISION`` (0x02C) after the power-up reset and
+checks the block ID 0x4C54, the RTL revision 0x11 and the metal revision.
+It then writes the inverse of that value and expects the same value back,
+since the register is read-only. The expected metal revision is 0 unless the
+bench is given ``+metal_revision=N`` or is built with the define
+``METAL_REVISION``, so a build whose change is in metal only runs the same
+bench with its own number. The unmapped-address check of that run moved from
+0x02C to 0x038.
+
+We ran the check on scratch copies of the RTL outside ``rtl/``. It passes on
+a copy with the register added, and fails on the RTL of this commit
+(``REVISION 00000000: block ID 0000, expected 4c54``), on that copy with
+``+metal_revision=1`` and with ``METAL_REVISION`` defined as 1, and on a
+copy whose register takes writes. Until the register is in the RTL the
+``small`` run fails at both levels, so neither the bench nor the mutation
+check can pass, and the mutation figures of run 4 come from commit e5bcef3,
+before this check. The reference model has no register map, so nothing was
+added to it.
 
 The counters' high-half holding rule across a carry cannot be reached in
 the bench, which may not reach inside the design and would need 2^32

@@ -158,3 +158,147 @@ survivors are 0, 1, 14, 19 and 90 (control).
 The top's ``--record`` run of this commit (``--only
 lock,design,bench,coverage,mutants``) passed mutants and coverage again;
 the partition's sign-off run of engine 8 scored 26 of 30 and 17 of 20.
+
+Run 4: the survivors answered
+-----------------------------
+
+We ran the mutation check of both levels before and after the tests below,
+as ``make mutants`` does, with ``-j 3`` and the default draw:
+
+.. code-block:: text
+
+   signoff run signoff/saltpan_ltj.toml --only mutants -j 3 --out build/signoff/saltpan_ltj.mutants
+   signoff run signoff/ltj_engine.toml --only mutants -j 3 --out build/signoff/ltj_engine.mutants
+
+The run after drew the same mutants as the run before at both levels (the
+top's list differs only in two line numbers of ``ltj_merge.sv``, which the
+assertion moved).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - bench
+     - top, all modules
+     - top, control
+     - partition, all modules
+     - partition, control
+     - time (top, partition)
+   * - before
+     - commit 5547d38
+     - 26 of 30
+     - 19 of 20
+     - 26 of 30
+     - 17 of 20
+     - 865 s, 383 s
+   * - after
+     - commit e5bcef3
+     - 26 of 30
+     - 20 of 20
+     - 27 of 30
+     - 17 of 20
+     - 831 s, 368 s
+
+The top's survivors after were 0, 1, 14 and 19, and the partition's 5, 14
+and 18 over all modules and 90, 97 and 102 in control logic. Every run
+passed with no mutant on at both levels.
+
+New tests
+~~~~~~~~~
+
+- ``reset_core`` ends with 16 core resets of a job of one tile, in each
+  cycle from 256 to 271 after the tile's last read beat, so that one of them
+  meets the last words on the tile write bus. The next job, on the following
+  tile at another base, is written before the reset, starts after it and is
+  checked in full. It catches the top's mutant 90 (``ltj_staging.sv`` 95, the
+  read stage set instead of cleared by the core reset): the job after the
+  reset returned a tuple that is not a result of that job.
+- ``empty`` adds the case ``narrow_swapped``, the ``narrow`` case with ``S``
+  in lane 3 and its copy in lane 1 and the unit patterns moved on by one. Odd
+  contexts then open a one-node range at its end in lane 1, which no case did
+  before. It catches the partition's mutant 13 (``ltj_lane.sv`` 357, the
+  at-end flag of context 5 lost in lane 1), with ``PROBES add up to 352, the
+  model counts 336``.
+- ``fourlevel`` adds the case ``skip``, a triangle query in which lane 0
+  takes part in levels 0 and 2 only, so its one-node child ranges are opened
+  from restored stack rows. It kills no mutant of this draw. It was kept
+  because it alone fails on a copy of ``ltj_lane`` whose lane 0 restores its
+  child start one too high, which ``fourlevel`` and ``crossed`` pass.
+- ``ltj_merge`` asserts the partition port rule at each landing queue: a
+  beat needs ``res_ready`` two cycles before it, which covers the end beat.
+  A copy of ``ltj_result`` that sends its end beat without ``res_ready``
+  fails it in ``errors+abort``, and every run passes on the RTL. The mutation
+  check reads the RTL without assertions, so the assertion counts only for
+  the partition's draw, which keeps the top's RTL as written. In this draw
+  the top's mutant 103 is that fault, and ``errors+abort`` already catches it
+  as a hang; the partition's draw has no such mutant.
+
+The top's mutant 6 (a bank set's busy flag in engine 1) is caught by the
+``tail`` case in the ``ring`` run, which runs at the fixed read latency of 40
+cycles. The ``stall`` run at that latency no longer reaches it on today's
+RTL (seeds 11, 1, 2 and 3 tried), so the stall run keeps its varied latency.
+
+The new cases and runs add 1.2 s to the top's bench, which took 16.8 s in
+``signoff run --only lock,design,bench`` (12 runs, ``-j 3``).
+
+Survivors
+~~~~~~~~~
+
+We read each survivor in the mutated netlist (``mutated.v``) as well as the
+RTL. Where we call a mutant equivalent, its behaviour at every port and
+register read is the same as the design's for inputs that the specification
+allows. A scratch copy of the bench with monitors inside the design (not
+kept, since the bench may not reach inside it) checked the facts that the
+arguments rest on over the twelve runs; that is evidence, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - verdict
+     - reason
+   * - top 0
+     - ``ltj_lane.sv`` 682, bit 20 of a restored key cleared (engine 2, lane 2, context 3)
+     - equivalent
+     - A restored key is never compared and never sent. After a pop the scheduler knows that the other cursors sit at the bound key and seeks them from ``pos + 1``, a seek reports only keys of its own probes, tuples carry the scheduler's bound keys, and a push carries the key to the next restore only. The monitor saw no compare of a restored key.
+   * - top 1
+     - ``ltj_workq.sv`` 319, ``head_skip`` left out of ``run_ahead`` (engine 0)
+     - not equivalent, left
+     - When a split tile's last word arrives in the cycle in which the ring queue's head moves past a taken unit, the tile's units count one ring unit too many ahead of them, so a ring unit that arrived later can be taken first. Totals, tuples and order within a unit stay the same; only which engine runs a unit can change. The monitor saw the two events meet in no run, and no test pins the schedule closely enough to see the change.
+   * - top 14
+     - ``ltj_stack.sv`` 36, ``restore_valid`` set by a core reset or an abort
+     - equivalent
+     - The false restore lands during the reset or the abort's flush and in the cycle after, when every context is idle and none can open a unit. It writes the cursor registers of one context, and each of them is written again by that context's open or open read before it is read.
+   * - top 19
+     - ``ltj_sched.sv`` 566, the probe state's update of ``agreed`` used in every state (engine 3, context 4)
+     - equivalent
+     - That update changes nothing without a lane event for the context, and lane events come only in the probe state, because a context has one operation in flight and leaves the state only on the event that ends it. The monitor counted about 440,000 events, none outside the probe state.
+   * - partition 5
+     - ``ltj_result.sv`` 39, room for one tuple in the result builder instead of two
+     - not equivalent, left
+     - It changes only cycles (``fourlevel`` 7,236 instead of 7,209, ``workload`` 31,073 instead of 31,676). The specification gives no cycle count to test against.
+   * - partition 14
+     - ``ltj_lane.sv`` 687, a restored one-node child range of lane 0 read as longer (context 3)
+     - equivalent
+     - The misread one-node flag is used only to set the at-end flag when the range is opened. Lane 0 is the first cursor of every level that it joins, whose open read is never folded into a compare, and that read's result writes the flag again from ``pos`` and ``hi - 1``. The ``skip`` case restores such ranges 24 times in context 3 and passes with the mutant on; the monitor saw no folded open in lane 0.
+   * - partition 18
+     - ``ltj_sched.sv`` 566, the clock gate of context 5's maximum opened by the probe state's logic in every state
+     - equivalent
+     - As for top 19: without a lane event the probe state writes no maximum.
+   * - partition 90
+     - ``ltj_result.sv`` 88, ``run_before`` not reset
+     - equivalent
+     - ``run_before`` follows ``cfg_run``'s register, which the reset clears in its first cycle, so it is 0 at the end of every reset of two cycles or more. The top passes on its own reset, which is at least 8 cycles.
+   * - partition 97
+     - ``ltj_workq.sv`` 315, set 1's first unit end lost when an advance of set 1 comes in the same cycle as its new run
+     - equivalent
+     - The two never meet. An advance needs set 1's run active, and a new run needs a tile loaded into set 1, which must first be idle, while an active run keeps the set in use. The monitor saw no such cycle.
+   * - partition 102
+     - ``ltj_result.sv`` 44, ``held`` ignoring queued tuples
+     - not equivalent, left
+     - ``st_idle`` can rise while the result builder still holds tuples, so a job can end while they wait for ``res_ready``. The engine still sends them before its end beat, so the stream is unchanged; ``done`` and ``CYCLES`` come earlier. ``st_idle`` is a partition port, which the top's bench cannot see.
+
+The table of run 2 says that its mutant 1 changes only an order that the
+specification leaves free. That is wrong: the interface note fixes the order
+in which queued units are taken, and top mutant 1 of this draw can break it.

@@ -31,6 +31,15 @@ module saltpan_ltj_tb;
   localparam logic [31:0] IRQ_ABORTED = 32'h4;
   localparam logic [31:0] IRQ_CORE_RESET = 32'h8;
 
+  // REVISION fields: block ID, RTL revision 1.1 and the metal revision of the build under test
+  localparam logic [15:0] BLOCK_ID = 16'h4C54;
+  localparam logic [7:0]  RTL_REVISION = 8'h11;
+`ifndef METAL_REVISION
+  `define METAL_REVISION 0
+`endif
+
+  localparam logic [11:0] UNMAPPED     = 12'h038;
+
   localparam int NO_TILE = -1;
   localparam int RESET_CYCLES = 8;         // minimum length of either reset
 
@@ -44,14 +53,6 @@ module saltpan_ltj_tb;
   logic        ctrl_rst_n;
   longint      cycle;
   longint      watchdog_cycles;
-
-  // Metal revision of the layout under test, 0 unless a metal-only ECO moved it
-  logic [7:0] metal_revision;
-
-  initial begin
-    metal_revision = 8'd0;
-    void'($value$plusargs("metal_revision=%h", metal_revision));
-  end
 
   initial begin
     period_ns = 1.25;
@@ -630,14 +631,29 @@ module saltpan_ltj_tb;
     expect_register(IRQ_ENABLE, 32'hffffffff, 32'h0, "IRQ_ENABLE after reset");
   endtask
 
+  // A build whose change is in metal only expects its own metal revision, given as
+  // +metal_revision=N or as the define METAL_REVISION.
+  task automatic check_revision();
+    int unsigned metal;
+    logic [31:0] expected;
+    logic [31:0] revision;
+    metal = `METAL_REVISION;
+    void'($value$plusargs("metal_revision=%d", metal));
+    expected = {BLOCK_ID, RTL_REVISION, 8'(metal)};
+    csr_read(REVISION, revision);
+    if (revision[31:16] != BLOCK_ID) fail($sformatf("REVISION %h: block ID %h, expected %h", revision, revision[31:16], BLOCK_ID));
+    if (revision[15:8] != RTL_REVISION) fail($sformatf("REVISION %h: RTL revision %h, expected %h", revision, revision[15:8], RTL_REVISION));
+    if (revision[7:0] != 8'(metal)) fail($sformatf("REVISION %h: metal revision %0d, expected %0d", revision, revision[7:0], metal));
+    csr_write(REVISION, ~expected);
+    expect_register(REVISION, 32'hffffffff, expected, "REVISION after a write");
+  endtask
+
   task automatic register_checks();
+    check_revision();
     expect_register(CTRL, 32'hffffffff, 32'h0, "CTRL reads 0");
-    expect_register(12'h038, 32'hffffffff, 32'h0, "unmapped 0x038");
-    csr_write(12'h038, 32'hdeadbeef);
-    expect_register(12'h038, 32'hffffffff, 32'h0, "unmapped 0x038 after a write");
-    expect_register(REVISION, 32'hffffffff, {16'h4C54, 8'h11, metal_revision}, "REVISION");
-    csr_write(REVISION, 32'hdeadbeef);
-    expect_register(REVISION, 32'hffffffff, {16'h4C54, 8'h11, metal_revision}, "REVISION after a write");
+    expect_register(UNMAPPED, 32'hffffffff, 32'h0, "unmapped 0x038");
+    csr_write(UNMAPPED, 32'hdeadbeef);
+    expect_register(UNMAPPED, 32'hffffffff, 32'h0, "unmapped 0x038 after a write");
     expect_register(12'hFFC, 32'hffffffff, 32'h0, "unmapped 0xFFC");
     csr_write(ID, 32'h12345678);
     check_identity();
