@@ -78,7 +78,7 @@ Later, ``reset_core`` gained a core reset at the end of a tile load,
 (:doc:`mutants`, run 4). With them all twelve runs passed at both levels in
 ``signoff run --only lock,design,bench -j 3`` at commit e5bcef3, 16.8 s of
 run time at the top and 16.4 s at the partition. Of that, ``reset_core``
-takes 1.8 s, where it took 0.9 s before.
+takes 1.8 s, for 41k simulated cycles where it had 16k.
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +145,10 @@ a copy with the register added, and fails on the RTL of this commit
 (``REVISION 00000000: block ID 0000, expected 4c54``), on that copy with
 ``+metal_revision=1`` and with ``METAL_REVISION`` defined as 1, and on a
 copy whose register takes writes. Until the register is in the RTL the
-``small`` run fails at both levels, so neither the bench nor the mutation
-check can pass, and the mutation figures of run 4 come from commit e5bcef3,
+``small`` run fails, as ``signoff run --only lock,design,bench`` showed at
+the top (bench 14 of 15 items); the partition runs the same bench on the
+same RTL and was not run again. Neither the bench nor the mutation check can
+pass until then, so the mutation figures of run 4 come from commit e5bcef3,
 before this check. The reference model has no register map, so nothing was
 added to it.
 

@@ -238,8 +238,10 @@ The top's mutant 6 (a bank set's busy flag in engine 1) is caught by the
 cycles. The ``stall`` run at that latency no longer reaches it on today's
 RTL (seeds 11, 1, 2 and 3 tried), so the stall run keeps its varied latency.
 
-The new cases and runs add 1.2 s to the top's bench, which took 16.8 s in
-``signoff run --only lock,design,bench`` (12 runs, ``-j 3``).
+The new parts add about 30k simulated cycles, most of them in
+``reset_core``, which grew from 16k to 41k cycles. The top's twelve runs then
+took 16.8 s in ``signoff run --only lock,design,bench -j 3``, against the
+17.5 s of the bench record.
 
 Survivors
 ~~~~~~~~~
