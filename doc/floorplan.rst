@@ -168,6 +168,20 @@ capacitance and fanout, and detailed placement legalizes it. The placed
 design is checked for unconstrained endpoints, legal macros and connected
 supplies before it is saved.
 
+Clock tree
+----------
+
+The tree builder moves every clock gate to the centre of the registers that
+it drives and puts the root buffer of the gated tree beside it. The
+scheduler's 32 gates (the maximum and the three bound registers of each of
+the eight contexts) drive registers that are interleaved bit by bit, so
+their groups share one centre and all 32 gates and root buffers land on one
+spot. ``clock_gates.tcl`` therefore takes gates that lie closer than 2.7 um
+to each other and spreads them on a 2.7 um grid around their common centre,
+each with its root buffer on the row above, before timing repair and
+legalization. The lanes and the work queue form smaller piles of 8 and 16
+gates, which are spread the same way.
+
 Spare cells
 -----------
 
