@@ -14,8 +14,8 @@ of the gated tree beside it. The scheduler's 32 gates (the maximum and the
 three bound registers of each of the eight contexts) drive registers that
 are interleaved bit by bit, so the 32 gates and their 32 root buffers were
 packed into 7 x 11 um, with 39 pins on clock nets of the double-spacing rule
-in the densest 5.4 um window. Their pins could not all be reached on M2 and
-M3 without breaking spacing to the neighbours' wires.
+in the densest 5.4 um window. We did not read which rule each marker
+broke.
 
 Fix
 ---
