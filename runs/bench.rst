@@ -140,17 +140,15 @@ bench is given ``+metal_revision=N`` or is built with the define
 bench with its own number. The unmapped-address check of that run moved from
 0x02C to 0x038.
 
-We ran the check on scratch copies of the RTL outside ``rtl/``. It passes on
-a copy with the register added, and fails on the RTL of this commit
-(``REVISION 00000000: block ID 0000, expected 4c54``), on that copy with
-``+metal_revision=1`` and with ``METAL_REVISION`` defined as 1, and on a
-copy whose register takes writes. Until the register is in the RTL the
-``small`` run fails, as ``signoff run --only lock,design,bench`` showed at
-the top (bench 14 of 15 items); the partition runs the same bench on the
-same RTL and was not run again. Neither the bench nor the mutation check can
-pass until then, so the mutation figures of run 4 come from commit e5bcef3,
-before this check. The reference model has no register map, so nothing was
-added to it.
+We ran the check on scratch copies of the RTL outside ``rtl/`` before the
+register was in the RTL. It passed on a copy with the register added, and
+failed on the RTL without it (``REVISION 00000000: block ID 0000, expected
+4c54``), on that copy with ``+metal_revision=1`` and with ``METAL_REVISION``
+defined as 1, and on a copy whose register takes writes. With the register
+in the RTL, ``signoff run --only design,bench`` at the top passed 15 of 15
+items at commit ef80517. The mutation figures of run 4 come from commit
+e5bcef3, before this check. The reference model has no register map, so
+nothing was added to it.
 
 The counters' high-half holding rule across a carry cannot be reached in
 the bench, which may not reach inside the design and would need 2^32
