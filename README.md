@@ -6,7 +6,10 @@ tuples. It is built in ASAP7 at 800 MHz as four copies of one hardened
 join-engine partition (`ltj_engine`) around a shared top (`saltpan_ltj`),
 with 40 SRAM macros. This repository is its implementation: RTL, testbench,
 reference model, constraints by mode, the OpenROAD flow with our own
-floorplan, power-grid and scan scripts, and the run records.
+floorplan, power-grid and scan scripts, and the run records. Release 1.1,
+under way, makes the block ready for a fix in metal alone: spare cells in
+both levels, a metal revision number in the `REVISION` register, and a
+metal-only ECO flow.
 
 <img src="runs/saltpan_ltj_route.png" width="300"> <img src="runs/ltj_engine_route.png" width="150">
 
@@ -16,7 +19,7 @@ release run's final database, and the routed partition (right) from engine
 
 ## Targets and results
 
-Figures come from the release run: `make signoff SIGNOFF_FLAGS=--release`
+Figures come from the release 1.0 run: `make signoff SIGNOFF_FLAGS=--release`
 on a clean clone at commit b6823eb, whose flow files are those of cdaf8fb
 ([record](runs/release.rst)). `signoff` judged each level and our own
 scripts the final layouts (SS is 0.63 V and 100 C, FF 0.77 V and 0 C). The
@@ -45,27 +48,51 @@ release's partition repeated engine 8 exactly, and its top repeated top 12.
 
 ## Status
 
-Both levels are signed off. The release run gave `SIGNOFF PASS` on the
-partition and the top with the release bars, which fail any open item, and
-every own script passed on the final layouts: clock tree, cell mix,
-floorplan with the keep-out read against routed wires, scan flush of both
-levels, the four-state check of the final netlists, flat timing in both
-modes at both corners, and the hand-off views (`make handoff`, 23 views).
-`signoff/pending` is empty.
+Release 1.0 is signed off at both levels: the release run gave `SIGNOFF
+PASS` on the partition and the top with the release bars, and every own
+script passed on the final layouts. The table above gives its figures.
 
-Closed since the last figures:
+Release 1.1 is not signed off yet. Its first run
+([record](runs/release11.rst)) started at commit d5767fc:
 
-- Top hold in shift mode at FF, which top 11 missed by 1.9 ps on two
-  AXI4-Lite address inputs: the shift SDC asks the inputs for 15 ps more
-  hold in the flow, since the estimate after the tree read them 15.1 ps
-  longer than extraction ([record](runs/saltpan_ltj_top12.rst)). Flat
-  timing at slow in shift, 8.2 ps short on top 11, is +14.8 ps.
+- Partition: `SIGNOFF PASS` with the release bars (29 checks) on its final
+  layout with 600 spare cells in 60 clusters, after a second sign-off run
+  that read the bench with the `REVISION` read (commit 6ab3338). Setup
+  +5.9 ps at SS on a `tw_data` input path with its hold buffers (release
+  1.0: +18.0 ps), hold +6.8 ps at FF, IR 0.56%, 53.4% of the core, on its
+  locked outline.
+- Partition build: 1 h 46 min from synthesis to GDS (release 1.0: 2 h 27
+  min). The detailed route took 1 h 19 min (2 h 01 min) once the pile of 32
+  clock gates that stalled it was spread ([record](runs/ltj_engine_hotspot.rst)).
+- Top: built to its final GDS with 620 spare cells, the `REVISION` register
+  and its tie pairs. Its ECO stage found two read nets of the metal revision
+  and one port-buffer net over the slew limit, and its routed pass had not
+  finished when the session ended. The top's sign-off, the own scripts on
+  the top, the hand-off views and the build time of release 1.1 are open.
 
-Open:
+Done for release 1.1 and covered by tests in CI:
 
-- Build time: 4 h 42 min is under five hours but not well under. The
-  partition's detailed route is 41% of it, about 40 minutes of which is
-  one thread on a stubborn cluster of 17 violations.
+- Spare clusters in both levels (`flow/common/spares.tcl`), dont_touch
+  but the flop, FIRM after the first detailed placement and checked in place
+  at the end of the flow; the spare list is a hand-off view.
+- Stitching, the floorplan check, the scan flush and the clock tree check
+  leave out unconnected spares and count connected ones; the floorplan check
+  judges the clusters and the largest distance to them (14.7 um in the
+  partition). Each check has a bad case that it fails.
+- The `REVISION` register and `scripts/check_metal_revision.py`, with its
+  bad cases; the bench reads the register.
+- Tests for the mutants that runs/mutants.rst named; the partition now
+  scores 27 of 30 and the top 20 of 20 control mutants (run 4).
+
+Open for release 1.1:
+
+- The revision read nets: the tie pairs are fixed before global placement,
+  so their readers stretch to the read mux. They must be placed where their
+  loads are.
+- The ECO stage's routed pass, which has not yet finished a run at the top.
+- The metal-only ECO flow and its drill (`make eco-drill`), which are not
+  yet run on a 1.1 database; see below.
+- The release 1.1 run and its figures; the build-time aim of under 4 hours.
 
 RTL is frozen (the specification, section RTL freeze). Two changes have
 been made since the freeze. The AXI4-Lite read address is registered, for
