@@ -10,7 +10,7 @@ states what the top must meet on its own side.
 
 The budgets are in ``constraints/ltj_engine.func.sdc`` and
 ``constraints/ltj_engine.shift.sdc``, and sign-off holds the same figures
-in ``signoff/ltj_engine.toml`` (``[[timing.port]]``). The top's own ports
+in ``signoff/ltj_engine.common.toml`` (``[[timing.port]]``). The top's own ports
 and their budgets are in the integration notes.
 
 The split

@@ -168,7 +168,7 @@ top-place-report: top-place
 	@cat $(TOP_BUILD)/reports/place_figures.txt
 
 # Bump positions as sign-off's power sources, written into the [power]
-# table of signoff/saltpan_ltj.toml in place of its two sources lines
+# table of signoff/saltpan_ltj.common.toml in place of its two sources lines
 top-power-sources: top-floorplan
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_SOURCES=$(TOP_BUILD)/reports/power_sources.toml \
 	  SALTPAN_FLOW_DIR=$(TOP_FLOW) openroad -exit -no_init $(TOP_FLOW)/bumps.tcl > $(TOP_BUILD)/logs/bumps.log 2>&1
@@ -178,16 +178,16 @@ top-power-sources: top-floorplan
 	  found = [i for i, line in enumerate(lines) if line.split(" = ")[0] in new]; \
 	  assert len(found) == len(new) == 2, "expected sources.VDD and sources.VSS in both files"; \
 	  lines = [line.split(" = ")[0] + " = " + new[line.split(" = ")[0]] if i in found else line for i, line in enumerate(lines)]; \
-	  open(sys.argv[2], "w").write("\n".join(lines))' $(TOP_BUILD)/reports/power_sources.toml $(TOP_ROOT)/signoff/saltpan_ltj.toml
+	  open(sys.argv[2], "w").write("\n".join(lines))' $(TOP_BUILD)/reports/power_sources.toml $(TOP_ROOT)/signoff/saltpan_ltj.common.toml
 
 # Abstract of the placed partition, one corner a session, from an SDC read
-# without a driving cell on clk.
+# without a driving cell on clk. ENGINE_VIEWS names the folder written.
 top-engine-views: $(ENGINE_ODB)
-	@mkdir -p $(TOP_BUILD)/engine
+	@mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typical fast; do \
-	  ENGINE_ODB=$(ENGINE_ODB) ENGINE_SPEF=$(ENGINE_SPEF) ENGINE_SDC=$(ENGINE_SDC) ENGINE_VIEWS=$(TOP_BUILD)/engine VIEW_CORNER=$$corner \
+	  ENGINE_ODB=$(ENGINE_ODB) ENGINE_SPEF=$(ENGINE_SPEF) ENGINE_SDC=$(ENGINE_SDC) ENGINE_VIEWS=$(ENGINE_VIEWS) VIEW_CORNER=$$corner \
 	    openroad -exit -no_init -threads $(NUM_CORES) $(TOP_FLOW)/engine_views.tcl \
-	    > $(TOP_BUILD)/engine/engine_views_$$corner.log 2>&1 || exit 1; \
+	    > $(ENGINE_VIEWS)/engine_views_$$corner.log 2>&1 || exit 1; \
 	done
 
 # Views from the port list and the planned outline, for floorplan work while

@@ -1,0 +1,133 @@
+set results $::env(RESULTS_DIR)
+set scripts [file dirname [info script]]
+set work $results/eco_spares
+file mkdir $work
+
+# Runs a helper with its output in log, prints its lines that begin with
+# prefix, and stops on its failure with the log's last lines
+proc eco_helper {log prefix args} {
+  set failed [catch {exec {*}$args >& $log}]
+  set file [open $log]
+  set lines [split [read $file] \n]
+  close $file
+  foreach line $lines {
+    if {[string match "$prefix*" $line]} {
+      puts $line
+    }
+  }
+  if {$failed} {
+    puts [join [lrange $lines end-15 end] \n]
+    error "eco: helper failed, log $log"
+  }
+}
+
+# PATCH
+# eco_patch.py compares the resynthesised netlist with the released database
+# and writes the edits, which name spares, pins and nets.
+puts "eco: patch from $::env(ECO_NETLIST)"
+eco_helper $::env(LOG_DIR)/eco_patch.log "eco patch:" openroad -python -exit -no_init $scripts/eco_patch.py -- \
+  --odb $results/eco_in.odb --netlist $::env(ECO_NETLIST) --liberty {*}$::env(SLOW_LIB_FILES) \
+  --hold {*}$::env(ECO_HOLD_PORTS) --ignore-ports {*}$::env(ECO_IGNORE_PORTS) \
+  --spare-prefix $::env(ECO_SPARE_PREFIX) --net-prefix $::env(ECO_NET_PREFIX) --work $work
+
+# EDITS
+# Every net that gains or loses a pin is routed again. A spare keeps
+# dont_touch once it is connected; the tool refuses to connect it while set.
+# eco_in.odb is a copy of the released final database
+read_db $results/eco_in.odb
+set block [ord::get_db_block]
+namespace eval eco {
+  variable changed [dict create]
+}
+
+proc eco::iterm {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin on $inst_name"
+  }
+  return $iterm
+}
+
+proc eco::disconnect {inst_name pin} {
+  variable changed
+  set iterm [eco::iterm $inst_name $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict set changed [$net getName] 1
+    $iterm disconnect
+  }
+}
+
+proc eco::connect {inst_name pin net_name} {
+  variable changed
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+  }
+  eco::disconnect $inst_name $pin
+  [eco::iterm $inst_name $pin] connect $net
+  dict set changed $net_name 1
+}
+
+# A spare is freed from dont_touch and its inputs from the tie net
+proc eco::take {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      eco::disconnect $inst_name [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# Every input of a used spare must be connected again
+proc eco::keep {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "eco: input [[$iterm getMTerm] getName] of spare $inst_name left open"
+    }
+  }
+  if {[[$inst getMaster] getName] ne $::env(ECO_SPARE_FLOP)} {
+    $inst setDoNotTouch 1
+  }
+}
+
+source $work/edits.tcl
+set changed [lsort [dict keys $eco::changed]]
+set file [open $work/changed_nets.txt w]
+foreach name $changed {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $file $name
+}
+close $file
+puts "eco: [llength $changed] nets gain or lose a pin and are routed again"
+write_db $work/edited.odb
+write_def $work/edited.def
+
+# ROUTE OF THE CHANGED NETS
+# In a scratch session from the DEF, with every other net held as special
+# wiring; the changed nets' wiring is then spliced into the edited database.
+set lefs {}
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  lappend lefs --lef $lef
+}
+eco_helper $::env(LOG_DIR)/eco_route.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
+  $scripts/eco_route.py -- route --def $work/edited.def {*}$lefs --nets $work/changed_nets.txt \
+  --wires $work/wires.json --drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  --signal-layers $::env(ECO_SIGNAL_LAYERS) --clock-layers $::env(ECO_CLOCK_LAYERS) \
+  --blocked-layers $::env(ECO_BLOCKED_LAYERS) --margin $::env(ECO_REGION_MARGIN) \
+  --route-args=$::env(ECO_ROUTE_ARGS)
+eco_helper $::env(LOG_DIR)/eco_splice.log "eco route:" openroad -python -exit $scripts/eco_route.py -- splice \
+  --odb $work/edited.odb --wires $work/wires.json --out $results/5_route.odb
+# The flow's final report and GDS steps read these two
+file copy -force $results/eco_in.sdc $results/5_route.sdc

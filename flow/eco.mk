@@ -1,0 +1,169 @@
+# METAL-ONLY ECO ON SPARE CELLS
+# An ECO named ECO_NAME builds in build/eco/ECO_NAME from the released final
+# databases in build/, and leaves them as they are. Its RTL is a copy of
+# rtl/, tb/ and sim/ with eco/ltj_engine_ECO_NAME.patch and
+# eco/saltpan_ltj_ECO_NAME.patch applied (either may be absent). Each level
+# is resynthesised with its own settings, and flow/common/eco_spares.tcl
+# maps the changed registers' cones onto the level's spare cells and routes
+# only the nets that gain or lose a pin. The partition's new views then carry
+# the top's ECO, its GDS merge, sign-off of both levels, the tap report and
+# flat timing. A step runs again only when the hash of its inputs changes.
+ECO_NAME ?= drill
+ECO_BUILD = build/eco/$(ECO_NAME)
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_PATCHES ?= $(wildcard eco/ltj_engine_$(ECO_NAME).patch eco/saltpan_ltj_$(ECO_NAME).patch)
+ECO_ENGINE_START ?= build/ltj_engine/final
+ECO_TOP_START ?= build/saltpan_ltj/final
+ECO_THREADS ?= 4
+ECO_SIGNOFF_FLAGS ?=
+ECO_SUMMARY = $(ECO_BUILD)/summary.txt
+
+ECO_ENGINE = $(ECO_BUILD)/ltj_engine
+ECO_TOP = $(ECO_BUILD)/saltpan_ltj
+ECO_VIEWS = $(ECO_TOP)/engine
+ECO_KINDS = odb gds spef v sdc
+
+# $(1) step, $(2) shell commands whose output is hashed, $(3) recipe
+define eco_step
+	@mkdir -p $(ECO_BUILD)
+	@{ $(2); } | sha256sum > $(ECO_BUILD)/$(1).want
+	@if cmp -s $(ECO_BUILD)/$(1).want $(ECO_BUILD)/$(1).done; then \
+	  echo "eco $(ECO_NAME) $(1): inputs unchanged"; \
+	else \
+	  rm -f $(ECO_BUILD)/$(1).done; \
+	  echo "eco $(ECO_NAME) $(1): running, log in $(ECO_BUILD)/$(1).log"; \
+	  start=$$(date +%s); \
+	  ( $(3) ) > $(ECO_BUILD)/$(1).log 2>&1 || { tail -30 $(ECO_BUILD)/$(1).log; exit 1; }; \
+	  mv $(ECO_BUILD)/$(1).want $(ECO_BUILD)/$(1).done; \
+	  echo "eco $(ECO_NAME) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: eco-source eco-engine-synth eco-engine eco-engine-views eco-top-synth eco-top eco-signoff-engine \
+  eco-signoff-top eco-htree-report eco-flat-timing eco-drill
+
+# SOURCE
+eco-source:
+	$(call eco_step,source,cat $(ECO_PATCHES) $$(find rtl tb sim -type f | sort), \
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb sim $(ECO_SOURCE)/ && \
+	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $$patch) || exit 1; done)
+
+# PARTITION
+# Synthesis reads the copy with the partition's own settings.
+ECO_ENGINE_WORK = $(abspath $(ECO_ENGINE))
+ECO_ENGINE_RTL = $$(ls $(abspath $(ECO_SOURCE))/rtl/engine/*.sv | sort | xargs) \
+  $(addprefix $(abspath $(ECO_SOURCE))/rtl/common/,ltj_clock_gate.sv ltj_trie_bank.sv ltj_stack_ram.sv)
+ECO_ENGINE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ECO_ENGINE_WORK) \
+  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)'
+ECO_ENGINE_RESULTS = $(ECO_ENGINE)/results/asap7/ltj_engine/eco
+
+eco-engine-synth: eco-source
+	$(call eco_step,engine-synth,yosys -V; cat $(ECO_BUILD)/source.done $(ENGINE_CONFIG) flow/common/asap7.mk \
+	  flow/common/check_sdc.tcl constraints/ltj_engine.func.sdc, \
+	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath $(ENGINE_CONFIG)) VERILOG_FILES="$(ECO_ENGINE_RTL)" \
+	    do-yosys-canonicalize do-yosys && \
+	  cp $(ECO_ENGINE)/results/asap7/ltj_engine/base/1_2_yosys.v $(ECO_ENGINE)/synth.v)
+
+# The ECO starts from copies of the released final database and SDC, and
+# ends with the flow's final report and GDS in a variant of its own.
+ECO_SCRIPTS = flow/common/eco_spares.tcl flow/common/eco_patch.py flow/common/eco_route.py
+
+eco-engine: eco-engine-synth
+	$(call eco_step,engine,openroad -version; cat $(ECO_BUILD)/engine-synth.done $(ECO_SCRIPTS) \
+	  flow/ltj_engine/eco_spares.mk $(ENGINE_ROUTE_CONFIG) $(ENGINE_CONFIG) $(ECO_ENGINE_START).odb $(ECO_ENGINE_START).sdc, \
+	  rm -rf $(ECO_ENGINE_RESULTS) && mkdir -p $(ECO_ENGINE_RESULTS) && \
+	  cp $(ECO_ENGINE_START).odb $(ECO_ENGINE_RESULTS)/eco_in.odb && \
+	  cp $(ECO_ENGINE_START).sdc $(ECO_ENGINE_RESULTS)/eco_in.sdc && \
+	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath flow/ltj_engine/eco_spares.mk) FLOW_VARIANT=eco \
+	    ECO_NETLIST=$(ECO_ENGINE_WORK)/synth.v run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) && \
+	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath flow/ltj_engine/eco_spares.mk) FLOW_VARIANT=eco do-finish do-gds && \
+	  for kind in $(ECO_KINDS); do ln -sfn results/asap7/ltj_engine/eco/6_final.$$kind $(ECO_ENGINE)/final.$$kind || exit 1; done)
+
+# Views of the new partition for the top, written as the release writes them
+eco-engine-views: eco-engine
+	$(call eco_step,engine-views,openroad -version; cat $(ECO_BUILD)/engine.done flow/saltpan_ltj/engine_views.tcl \
+	  flow/common/pin_limits.tcl constraints/ltj_engine.func.sdc, \
+	  $(MAKE) --no-print-directory top-engine-views NUM_CORES=$(ECO_THREADS) ENGINE_ODB=$(ECO_ENGINE)/final.odb \
+	    ENGINE_SPEF=$(ECO_ENGINE)/final.spef ENGINE_VIEWS=$(abspath $(ECO_VIEWS)))
+
+# TOP
+ECO_TOP_WORK = $(abspath $(ECO_TOP))
+ECO_TOP_RTL = $$(ls $(abspath $(ECO_SOURCE))/rtl/top/*.sv | sort | xargs) \
+  $(addprefix $(abspath $(ECO_SOURCE))/rtl/common/,ltj_clock_gate.sv ltj_staging_ram.sv ltj_result_ram.sv)
+ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ECO_TOP_WORK) \
+  NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS='$(ASAP7_DONT_USE)' ENGINE_VIEWS=$(abspath $(ECO_VIEWS))
+ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/saltpan_ltj/eco
+
+eco-top-synth: eco-source eco-engine-views
+	$(call eco_step,top-synth,yosys -V; cat $(ECO_BUILD)/source.done $(ECO_BUILD)/engine-views.done \
+	  flow/saltpan_ltj/config.mk flow/common/asap7.mk constraints/saltpan_ltj.func.sdc, \
+	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/config.mk) VERILOG_FILES="$(ECO_TOP_RTL)" \
+	    do-yosys-canonicalize do-yosys && \
+	  cp $(ECO_TOP)/results/asap7/saltpan_ltj/base/1_2_yosys.v $(ECO_TOP)/synth.v)
+
+# The GDS merge takes the new partition's GDS.
+eco-top: eco-top-synth
+	$(call eco_step,top,openroad -version; cat $(ECO_BUILD)/top-synth.done $(ECO_SCRIPTS) \
+	  flow/saltpan_ltj/eco_spares.mk flow/saltpan_ltj/route.mk flow/saltpan_ltj/config.mk \
+	  flow/saltpan_ltj/final_pre.tcl $(ECO_TOP_START).odb $(ECO_TOP_START).sdc, \
+	  rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) && \
+	  cp $(ECO_TOP_START).odb $(ECO_TOP_RESULTS)/eco_in.odb && \
+	  cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/eco_in.sdc && \
+	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/eco_spares.mk) FLOW_VARIANT=eco \
+	    ECO_NETLIST=$(ECO_TOP_WORK)/synth.v run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) && \
+	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/eco_spares.mk) FLOW_VARIANT=eco \
+	    ADDITIONAL_GDS=$(abspath $(ECO_ENGINE)/final.gds) do-finish do-gds && \
+	  for kind in $(ECO_KINDS); do ln -sfn results/asap7/saltpan_ltj/eco/6_final.$$kind $(ECO_TOP)/final.$$kind || exit 1; done)
+
+# CHECKS
+# Sign-off of each level with its ECO configuration, the tap report and flat
+# timing at both corners, all on the ECO's final files.
+eco-signoff-engine:
+	signoff run signoff/ltj_engine_eco.toml -j $(ECO_THREADS) -D eco=$(ECO_NAME) $(ECO_SIGNOFF_FLAGS) \
+	  --out build/signoff/ltj_engine_eco
+
+eco-signoff-top:
+	signoff run signoff/saltpan_ltj_eco.toml -j $(ECO_THREADS) -D eco=$(ECO_NAME) $(ECO_SIGNOFF_FLAGS) \
+	  --out build/signoff/saltpan_ltj_eco
+
+eco-htree-report:
+	@mkdir -p $(ECO_TOP)/reports $(ECO_TOP)/logs
+	for corner in slow fast; do \
+	  HTREE_STAGE=final HTREE_CORNER=$$corner TOP_RESULTS=$(abspath $(ECO_TOP_RESULTS)) TOP_FINAL=$(abspath $(ECO_TOP))/final \
+	    TOP_REPORTS=$(abspath $(ECO_TOP))/reports ENGINE_VIEWS=$(abspath $(ECO_VIEWS)) SALTPAN_ROOT=$(CURDIR) \
+	    SALTPAN_FLOW_DIR=$(CURDIR)/flow/saltpan_ltj FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(ECO_THREADS) flow/saltpan_ltj/htree_report.tcl \
+	    > $(ECO_TOP)/logs/htree_report_$$corner.log 2>&1 || { tail $(ECO_TOP)/logs/htree_report_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_TOP)/reports/htree_final_slow.txt $(ECO_TOP)/reports/htree_final_fast.txt
+	@for corner in slow fast; do \
+	  awk '/^tap_spread/ {found = 1; if ($$2 > 20) {print "eco: tap spread " $$2 " ps at '"$$corner"' is over 20"; exit 1}} \
+	    END {if (!found) {print "eco: no tap_spread line at '"$$corner"'"; exit 1}}' \
+	    $(ECO_TOP)/reports/htree_final_$$corner.txt || exit 1; \
+	done
+
+ECO_FLAT = FLAT_BUILD=$(ECO_BUILD)/flat FLAT_ENGINE_ODB=$(ECO_ENGINE)/final.odb FLAT_TOP_ODB=$(ECO_TOP)/final.odb \
+  FLAT_ENGINE_SPEF=$(ECO_ENGINE)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef FLAT_CLOCK_TREE=1
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=slow $(ECO_FLAT)
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast $(ECO_FLAT)
+
+# DRILL
+# Both levels' ECOs, then every check, each run even when one before it
+# failed; the target fails at the end if any did. It is never part of
+# make signoff, and its files are never released.
+# $(1) step name, $(2) command
+define eco_check
+	@echo "== $(1)"; if $(2); then echo "PASS $(1)" >> $(ECO_SUMMARY); else echo "FAIL $(1)" >> $(ECO_SUMMARY); fi
+endef
+
+eco-drill:
+	@mkdir -p $(ECO_BUILD) && rm -f $(ECO_SUMMARY)
+	$(call eco_check,build,$(MAKE) --no-print-directory eco-top)
+	$(call eco_check,signoff-ltj_engine,$(MAKE) --no-print-directory eco-signoff-engine)
+	$(call eco_check,signoff-saltpan_ltj,$(MAKE) --no-print-directory eco-signoff-top)
+	$(call eco_check,htree-report,$(MAKE) --no-print-directory eco-htree-report)
+	$(call eco_check,flat-timing,$(MAKE) --no-print-directory eco-flat-timing)
+	@cat $(ECO_SUMMARY); ! grep -q '^FAIL' $(ECO_SUMMARY)

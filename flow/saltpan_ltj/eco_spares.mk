@@ -1,0 +1,15 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))route.mk
+
+# METAL-ONLY ECO (flow/common/eco_spares.tcl)
+# As in the partition. The changed nets are routed on M2 to M5 only, so that
+# the H-tree on M6 and M7 and the power mesh above stand as released.
+export ECO_SPARE_PREFIX = spare_
+export ECO_SPARE_FLOP = SDFHx1_ASAP7_75t_L
+export ECO_NET_PREFIX = eco_net_
+export ECO_HOLD_PORTS = scan_en test_mode
+export ECO_IGNORE_PORTS = scan_out*
+export ECO_SIGNAL_LAYERS = M2-M5
+export ECO_CLOCK_LAYERS = M4-M5
+export ECO_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
+export ECO_REGION_MARGIN = 20
+export ECO_ROUTE_ARGS = -droute_end_iter 64 -verbose 1

@@ -128,7 +128,7 @@ everything is built; it may be a link to a larger disk.
 | `make engine-eco` | the partition's ECO stage on its routed database and parasitics (flavour changes first, routing only for what they leave), to GDS |
 | `make top-final` | the top through its H-tree, clock tree, routing, fill and GDS |
 | `make top-eco` | the top's ECO stage, the same script with the top's settings; the top's final files are `build/saltpan_ltj/final.*` |
-| `make top-power-sources` | writes the bump points into `signoff/saltpan_ltj.toml` from the floorplan |
+| `make top-power-sources` | writes the bump points into `signoff/saltpan_ltj.common.toml` from the floorplan |
 | `make top-htree-report` | tap arrivals and skew across both levels, one corner a session |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff` on each, then our own scripts; `make signoff SIGNOFF_FLAGS=--release` is the release |
 | `make handoff` | writes and checks the views for chip integration in `build/handoff` (`make handoff-selftest` shows the check fail) |
@@ -136,6 +136,7 @@ everything is built; it may be a link to a larger disk.
 | `make own-checks-selftest` | shows that each own check fails on a bad case |
 | `make scan-flush-engine`, `make scan-flush-top` | shifts a pattern through every scan chain in Verilator |
 | `make flat-timing FLAT_CORNER=slow` | flat timing of the top with four partitions in sta (also `fast`) |
+| `make eco-drill` | the metal-only ECO drill on the released databases, in `build/eco/drill`, with sign-off of both levels, the tap report and flat timing; never released |
 | `make scan-flush-selftest`, `make flat-timing-selftest` | shows that these two fail on bad cases |
 | `make scan-flush-spares-selftest` | the scan flush on a small case with spare cells, which must fail on a tied flop outside the prefix |
 | `make spare-cases` | regenerates the spare-cell cases in `tests/cases/spares/` from their script |
@@ -155,4 +156,5 @@ A stage of the flow runs again only when the content of its inputs changes.
 - `doc/integration.rst`: integration notes (ports and pin sides, budgets,
   clocks, resets, scan, power, keep-out, layers, views, estimates).
 - `doc/design_review.rst`: review findings and what covers them.
+- `doc/eco.rst`: the metal-only ECO on spare cells, and its drill.
 - `runs/`: the run table and a record of each run that decided something.
