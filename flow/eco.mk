@@ -66,7 +66,16 @@ eco-engine-synth: eco-source
 	  cp $(ECO_ENGINE)/results/asap7/ltj_engine/base/1_2_yosys.v $(ECO_ENGINE)/synth.v)
 
 # The ECO starts from copies of the released final database and SDC, and
-# ends with the flow's final report and GDS in a variant of its own.
+# ends with the flow's final report and GDS in a variant of its own. A try
+# that leaves route violations at spares leaves those spares out of the
+# next, up to ECO_TRIES tries.
+ECO_TRIES ?= 3
+
+# $(1) the flow's command for the ECO variant, $(2) its log
+eco_tries = for try in $$(seq $(ECO_TRIES)); do \
+	    $(1) run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) && break; \
+	    test $$try -lt $(ECO_TRIES) && grep -q "left out of the next try" $(2) || exit 1; \
+	  done
 ECO_SCRIPTS = flow/common/eco_spares.tcl flow/common/eco_patch.py flow/common/eco_route.py
 
 eco-engine: eco-engine-synth
@@ -75,8 +84,8 @@ eco-engine: eco-engine-synth
 	  rm -rf $(ECO_ENGINE_RESULTS) && mkdir -p $(ECO_ENGINE_RESULTS) && \
 	  cp $(ECO_ENGINE_START).odb $(ECO_ENGINE_RESULTS)/eco_in.odb && \
 	  cp $(ECO_ENGINE_START).sdc $(ECO_ENGINE_RESULTS)/eco_in.sdc && \
-	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath flow/ltj_engine/eco_spares.mk) FLOW_VARIANT=eco \
-	    ECO_NETLIST=$(ECO_ENGINE_WORK)/synth.v run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) && \
+	  $(call eco_tries,$(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath flow/ltj_engine/eco_spares.mk) FLOW_VARIANT=eco \
+	    ECO_NETLIST=$(ECO_ENGINE_WORK)/synth.v,$(ECO_ENGINE)/logs/asap7/ltj_engine/eco/run.log) && \
 	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath flow/ltj_engine/eco_spares.mk) FLOW_VARIANT=eco do-finish do-gds && \
 	  for kind in $(ECO_KINDS); do ln -sfn results/asap7/ltj_engine/eco/6_final.$$kind $(ECO_ENGINE)/final.$$kind || exit 1; done)
 
@@ -110,8 +119,8 @@ eco-top: eco-top-synth
 	  rm -rf $(ECO_TOP_RESULTS) && mkdir -p $(ECO_TOP_RESULTS) && \
 	  cp $(ECO_TOP_START).odb $(ECO_TOP_RESULTS)/eco_in.odb && \
 	  cp $(ECO_TOP_START).sdc $(ECO_TOP_RESULTS)/eco_in.sdc && \
-	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/eco_spares.mk) FLOW_VARIANT=eco \
-	    ECO_NETLIST=$(ECO_TOP_WORK)/synth.v run RUN_SCRIPT=$(abspath flow/common/eco_spares.tcl) && \
+	  $(call eco_tries,$(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/eco_spares.mk) FLOW_VARIANT=eco \
+	    ECO_NETLIST=$(ECO_TOP_WORK)/synth.v,$(ECO_TOP)/logs/asap7/saltpan_ltj/eco/run.log) && \
 	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/eco_spares.mk) FLOW_VARIANT=eco \
 	    ADDITIONAL_GDS=$(abspath $(ECO_ENGINE)/final.gds) do-finish do-gds && \
 	  for kind in $(ECO_KINDS); do ln -sfn results/asap7/saltpan_ltj/eco/6_final.$$kind $(ECO_TOP)/final.$$kind || exit 1; done)

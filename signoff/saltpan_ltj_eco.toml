@@ -20,10 +20,10 @@ gds = "build/eco/$eco/ltj_engine/final.gds"
 lib = { slow = "build/eco/$eco/saltpan_ltj/engine/ltj_engine_slow.lib", typical = "build/eco/$eco/saltpan_ltj/engine/ltj_engine_typical.lib", fast = "build/eco/$eco/saltpan_ltj/engine/ltj_engine_fast.lib" }
 report = "build/signoff/ltj_engine_eco/report.json"
 
-# The ECO routes on M2 to M5 only, so the H-tree on M6 and M7 and the mesh
-# above stay as released.
+# layers names the layers held as released. The ECO routes on M2 to M5 only
+# and reaches pins on M1, so the H-tree on M6 and M7 and the mesh above stay.
 [frozen]
 start = "$start"
 keep = ["base_layers", "pins", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO: spare cells and kept tie pairs are rewired below M6, and every cell, pin and the outline stay as released"

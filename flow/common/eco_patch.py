@@ -12,6 +12,7 @@ import sys
 import odb
 
 WORDS = 64  # 64-bit words of random values per net
+PIN_COST = 1.0  # um of distance that one more pin on a net is worth
 MASK = (1 << (64 * WORDS)) - 1
 
 
@@ -414,6 +415,7 @@ class Patch:
         self.db = odb.dbDatabase.create()
         odb.read_db(self.db, arguments.odb)
         self.block = self.db.getChip().getBlock()
+        self.dbu = self.block.getDbUnitsPerMicron()
         self.masters = master_pins(self.db)
         self.blocks = {master.getName() for lib in self.db.getLibs() for master in lib.getMasters() if master.isBlock()}
         self.old = read_database(self.block)
@@ -597,6 +599,17 @@ class Patch:
             return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
         return self.location(cell)
 
+    # A net that gains a pin is routed again whole, so a cut or a scan enable
+    # prefers a net with few pins near the place, over a high-fanout one such
+    # as the reset: each pin counts as PIN_COST um of distance.
+    def reach(self, net, anchor):
+        pins = [self.location(cell) if cell else self.net_location(net) for cell, _ in self.old.loads.get(net, [])]
+        pins.append(self.net_location(net))
+        pins = [pin for pin in pins if pin is not None]
+        if anchor is None or not pins:
+            return len(pins) * PIN_COST * self.dbu
+        return min(abs(pin[0] - anchor[0]) + abs(pin[1] - anchor[1]) for pin in pins) + len(pins) * PIN_COST * self.dbu
+
     def walk(self, refused):
         self.cuts = {}
         self.cone = {}
@@ -646,11 +659,7 @@ class Patch:
                   [(old_net, True) for old_net in self.by_value.get(MASK ^ value, [])]
         choices = [choice for choice in choices if (net, choice[0]) not in refused]
         if choices:
-            def cost(choice):
-                place = self.net_location(choice[0])
-                distance = 0 if anchor is None or place is None else abs(place[0] - anchor[0]) + abs(place[1] - anchor[1])
-                return (choice[1], distance)
-            old_net, inverted = min(choices, key=cost)
+            old_net, inverted = min(choices, key=lambda choice: (choice[1], self.reach(choice[0], anchor)))
             self.cuts[net] = (("net", old_net), inverted, "match")
             return
         self.cone[net] = cell
@@ -806,8 +815,11 @@ class Patch:
     # SPARES
     def spares(self):
         free = collections.defaultdict(list)
+        excluded = set()
+        if self.arguments.exclude and pathlib.Path(self.arguments.exclude).exists():
+            excluded = set(open(self.arguments.exclude).read().split())
         for inst in self.block.getInsts():
-            if not inst.getName().startswith(self.arguments.spare_prefix):
+            if not inst.getName().startswith(self.arguments.spare_prefix) or inst.getName() in excluded:
                 continue
             outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
             inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
@@ -834,7 +846,6 @@ class Patch:
     # Each new gate or flop goes where the pins it connects to pull it, and
     # takes the nearest free spare of its kind, flops first.
     def assign(self):
-        self.dbu = self.block.getDbUnitsPerMicron()
         items = [("flop", name) for name in self.new_registers] + [("gate", number) for number in range(len(self.mapped))]
         endpoints = collections.defaultdict(list)
         for number, (master, pins) in enumerate(self.mapped):
@@ -997,14 +1008,18 @@ class Patch:
                 continue
             box = inst.getBBox()
             chained.append((inst, abs((box.xMin() + box.xMax()) // 2 - place[0]) + abs((box.yMin() + box.yMax()) // 2 - place[1])))
-        after, distance = min(chained, key=lambda item: item[1])
+        chained.sort(key=lambda item: item[1])
+        after, distance = chained[0]
+        numbers = {name: number for number, name in self.old.net_names.items()}
+        enables = {inst.findITerm("SE").getNet().getName() for inst, _ in chained[:20]}
+        enable = min(enables, key=lambda name: self.reach(numbers[name], place))
         hold, _ = self.nearest(self.free, self.arguments.spare_hold, place, f"the scan path of {name}")
         scan = f"{output}_scan"
         self.say(f"register {name} joins the scan chain ahead of {after.getName()}, {distance / self.dbu:.1f} um away")
         return [
             f"eco::connect {{{spare}}} QN {{{output}}}",
             f"eco::connect {{{spare}}} CLK {{{leaf.getName()}}}",
-            f"eco::connect {{{spare}}} SE {{{after.findITerm('SE').getNet().getName()}}}",
+            f"eco::connect {{{spare}}} SE {{{enable}}}",
             f"eco::connect {{{spare}}} SI {{{after.findITerm('SI').getNet().getName()}}}",
             f"eco::take {{{hold}}}",
             f"eco::connect {{{hold}}} A {{{output}}}",
@@ -1038,6 +1053,7 @@ def main():
     parser.add_argument("--spare-hold", default="HB4xp67_ASAP7_75t_R")
     parser.add_argument("--abc-gates", default="NAND,NOR,XOR,OAI4")
     parser.add_argument("--net-prefix", default="eco_net_")
+    parser.add_argument("--exclude", help="file of spares not to use")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args(sys.argv[1:] if "--" not in sys.argv else sys.argv[sys.argv.index("--") + 1:])
     sys.setrecursionlimit(100000)

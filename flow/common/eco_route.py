@@ -1,5 +1,6 @@
 import argparse
 import json
+import re
 import sys
 
 import odb
@@ -198,12 +199,15 @@ def route(arguments):
 
     # Held nets named in what the router could not mend are written out, so
     # that the caller can decide to route them again.
-    violations, blocking = read_violations(arguments.drc, changed)
+    violations, blocking, boxes = read_violations(arguments.drc, changed)
+    if not violations and open(arguments.drc).read().strip():
+        fail(f"no violation read from {arguments.drc}, which is not empty")
     print(f"eco route: {violations} violations after detailed route")
     if violations:
         open(arguments.wires + ".blocking", "w").write("\n".join(sorted(blocking)) + "\n")
-        fail(f"{violations} violations left by the detailed route, listed in {arguments.drc}; "
-             f"held nets in them: {len(blocking)}, listed in {arguments.wires}.blocking")
+        open(arguments.wires + ".violations", "w").write("".join("%.3f %.3f %.3f %.3f\n" % tuple(box) for box in boxes))
+        fail(f"{violations} violations left by the detailed route, listed in {arguments.drc}, "
+             f"with {len(blocking)} held nets in them, listed in {arguments.wires}.blocking")
 
     vias = {}
     result = {"nets": {}, "vias": vias}
@@ -221,15 +225,20 @@ def route(arguments):
 def read_violations(path, changed):
     violations = 0
     blocking = set()
+    boxes = []
     for line in open(path):
+        line = line.strip()
+        box = re.match(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)", line)
         if line.startswith("violation type"):
             violations += 1
-        elif line.strip().startswith("srcs:"):
+        elif box:
+            boxes.append([float(value) for value in box.groups()])
+        elif line.startswith("srcs:"):
             for source in line.split()[1:]:
                 kind, _, name = source.partition(":")
                 if kind == "net" and name not in changed and name not in ("VDD", "VSS"):
                     blocking.add(name)
-    return violations, blocking
+    return violations, blocking, boxes
 
 
 # SPLICE INTO THE EDITED DATABASE

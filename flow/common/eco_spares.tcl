@@ -6,7 +6,9 @@ file mkdir $work
 # Runs a helper with its output in log, prints its lines that begin with
 # prefix, and stops on its failure with the log's last lines
 proc eco_helper {log prefix args} {
+  set start [clock seconds]
   set failed [catch {exec {*}$args >& $log}]
+  puts "eco: [file tail $log] took [expr {[clock seconds] - $start}] s"
   set file [open $log]
   set lines [split [read $file] \n]
   close $file
@@ -28,7 +30,8 @@ puts "eco: patch from $::env(ECO_NETLIST)"
 eco_helper $::env(LOG_DIR)/eco_patch.log "eco patch:" openroad -python -exit -no_init $scripts/eco_patch.py -- \
   --odb $results/eco_in.odb --netlist $::env(ECO_NETLIST) --liberty {*}$::env(SLOW_LIB_FILES) \
   --hold {*}$::env(ECO_HOLD_PORTS) --ignore-ports {*}$::env(ECO_IGNORE_PORTS) \
-  --spare-prefix $::env(ECO_SPARE_PREFIX) --net-prefix $::env(ECO_NET_PREFIX) --work $work
+  --spare-prefix $::env(ECO_SPARE_PREFIX) --net-prefix $::env(ECO_NET_PREFIX) --work $work \
+  --exclude $results/excluded_spares.txt
 
 # EDITS
 # Every net that gains or loses a pin is routed again. A spare keeps
@@ -38,6 +41,7 @@ read_db $results/eco_in.odb
 set block [ord::get_db_block]
 namespace eval eco {
   variable changed [dict create]
+  variable taken {}
 }
 
 proc eco::iterm {inst_name pin} {
@@ -76,6 +80,8 @@ proc eco::connect {inst_name pin net_name} {
 
 # A spare is freed from dont_touch and its inputs from the tie net
 proc eco::take {inst_name} {
+  variable taken
+  lappend taken $inst_name
   set inst [[ord::get_db_block] findInst $inst_name]
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
@@ -121,12 +127,48 @@ set lefs {}
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   lappend lefs --lef $lef
 }
-eco_helper $::env(LOG_DIR)/eco_route.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
-  $scripts/eco_route.py -- route --def $work/edited.def {*}$lefs --nets $work/changed_nets.txt \
-  --wires $work/wires.json --drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  --signal-layers $::env(ECO_SIGNAL_LAYERS) --clock-layers $::env(ECO_CLOCK_LAYERS) \
-  --blocked-layers $::env(ECO_BLOCKED_LAYERS) --margin $::env(ECO_REGION_MARGIN) \
-  --route-args=$::env(ECO_ROUTE_ARGS)
+file delete $work/wires.json.violations
+set failed [catch {
+  eco_helper $::env(LOG_DIR)/eco_route.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
+    $scripts/eco_route.py -- route --def $work/edited.def {*}$lefs --nets $work/changed_nets.txt \
+    --wires $work/wires.json --drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    --signal-layers $::env(ECO_SIGNAL_LAYERS) --clock-layers $::env(ECO_CLOCK_LAYERS) \
+    --blocked-layers $::env(ECO_BLOCKED_LAYERS) --margin $::env(ECO_REGION_MARGIN) \
+    --route-args=$::env(ECO_ROUTE_ARGS)
+} message]
+
+# SPARES THAT THE ROUTER COULD NOT REACH
+# A spare's open output had no net when the block was routed, so wires may
+# cover every access point of its pin. Rather than move those wires, the
+# spares under a violation are left out and make runs the ECO again.
+if {$failed} {
+  if {![file exists $work/wires.json.violations]} {
+    error $message
+  }
+  set file [open $work/wires.json.violations]
+  set boxes [split [string trim [read $file]] \n]
+  close $file
+  set dbu [$block getDbUnitsPerMicron]
+  set blocked {}
+  foreach name [lsort -unique $eco::taken] {
+    set box [[$block findInst $name] getBBox]
+    foreach violation $boxes {
+      lassign $violation x1 y1 x2 y2
+      if {$x1 * $dbu < [$box xMax] + $dbu && $x2 * $dbu > [$box xMin] - $dbu
+          && $y1 * $dbu < [$box yMax] + $dbu && $y2 * $dbu > [$box yMin] - $dbu} {
+        lappend blocked $name
+        break
+      }
+    }
+  }
+  if {![llength $blocked]} {
+    error $message
+  }
+  set file [open $results/excluded_spares.txt a]
+  puts $file [join $blocked \n]
+  close $file
+  error "eco: route violations at spares $blocked, which are left out of the next try"
+}
 eco_helper $::env(LOG_DIR)/eco_splice.log "eco route:" openroad -python -exit $scripts/eco_route.py -- splice \
   --odb $work/edited.odb --wires $work/wires.json --out $results/5_route.odb
 # The flow's final report and GDS steps read these two
