@@ -81,21 +81,22 @@ def hold_as_special(block, changed, box):
         paths.begin(wire)
         path = odb.dbWirePath()
         shape = odb.dbWirePathShape()
+        # The iterator fills one shape object in place, so each shape is
+        # copied out as it comes.
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 item = shape.shape
-                if inside(box, item.xMin(), item.yMin(), item.xMax(), item.yMax()):
-                    shapes.append(item)
+                if not inside(box, item.xMin(), item.yMin(), item.xMax(), item.yMax()):
+                    continue
+                if item.isVia():
+                    via = item.getTechVia() if item.getType() == odb.dbShape.TECH_VIA else item.getVia()
+                    shapes.append((via, *item.getViaXY()))
+                else:
+                    shapes.append((item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
         if shapes:
             swire = odb.dbSWire_create(net, "ROUTED")
             for item in shapes:
-                if item.isVia():
-                    x, y = item.getViaXY()
-                    via = item.getTechVia() if item.getType() == odb.dbShape.TECH_VIA else item.getVia()
-                    odb.dbSBox_create(swire, via, x, y, "NONE")
-                else:
-                    odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(),
-                                      item.yMax(), "NONE")
+                odb.dbSBox_create(swire, *item, "NONE")
             held += 1
         odb.dbWire.destroy(wire)
         net.setSpecial()
