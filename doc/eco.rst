@@ -121,9 +121,13 @@ and the same modes, settings and allowances as the level's own configuration
 and point at the ECO's files. ``files.synth`` is the resynthesized netlist,
 so ``equiv`` proves the ECO against the patched RTL, and the design
 descriptions ``designs/*_eco.json`` name the patched copy. The ``[frozen]``
-table starts from the released final database, keeps the base layers, the
-pins and the outline, and lets only M1 to M5 and V1 to V4 change. The top's
-configuration takes the partition's new views and its ECO sign-off report.
+table starts from the released final database and keeps the base layers,
+the pins and the outline. Its ``layers`` are the layers held as released,
+V5 to M9: the ECO routes on M2 to M5 and reaches pins on M1, so only M1 to
+M5 and V1 to V4 may change. In the partition nothing lies above M5, and in
+the top that part of the check holds the H-tree and the power mesh. The
+top's configuration takes the partition's new views and its ECO sign-off
+report.
 
 Drill
 -----
@@ -131,10 +135,12 @@ Drill
 ``make eco-drill`` proves the flow once on the released databases, after
 ``make signoff`` has built them. It is never part of ``make signoff``, and
 its results are never released. It builds ``build/eco/drill``, runs sign-off
-of both levels with their ECO configurations, the tap report on the new top
-and flat timing at both corners, and passes when all of them pass: SIGNOFF
-PASS at both levels, with ``frozen`` and ``equiv`` among the checks, a tap
-spread of at most 20 ps at both corners, and no flat timing violation.
+of both levels with their ECO configurations, the tap report on the new top,
+the release's own clock and cell-mix checks and flat timing at both
+corners, and passes when all of them pass: SIGNOFF PASS at both levels, with
+``frozen`` and ``equiv`` among the checks, a tap spread of at most 20 ps at
+both corners with insertion and skew across both levels met, and no flat
+timing violation.
 
 The drill's partition change (``eco/ltj_engine_drill.patch``) is in the tile
 port's control path. ``st_drop`` was 1 for the one cycle in which a bad
@@ -161,8 +167,8 @@ TIELO of its pair for the TIEHI, and ``REVISION`` reads metal revision 1.
      - one level's ECO, with every step before it that its inputs call for
    * - ``make eco-signoff-engine``, ``make eco-signoff-top``
      - sign-off of one level with its ECO configuration
-   * - ``make eco-htree-report``, ``make eco-flat-timing``
-     - the tap report and flat timing on the ECO's final files
+   * - ``make eco-htree-report``, ``make eco-own-checks``, ``make eco-flat-timing``
+     - the tap report, the own clock and cell-mix checks and flat timing on the ECO's final files
 
 ``ECO_NAME`` selects another ECO, ``ECO_ENGINE_START`` and ``ECO_TOP_START``
 other final databases (without their suffix), and ``-D start=FILE`` the

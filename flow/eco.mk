@@ -40,7 +40,7 @@ define eco_step
 endef
 
 .PHONY: eco-source eco-engine-synth eco-engine eco-engine-views eco-top-synth eco-top eco-signoff-engine \
-  eco-signoff-top eco-htree-report eco-flat-timing eco-drill
+  eco-signoff-top eco-htree-report eco-own-checks eco-flat-timing eco-drill
 
 # SOURCE
 eco-source:
@@ -126,8 +126,9 @@ eco-top: eco-top-synth
 	  for kind in $(ECO_KINDS); do ln -sfn results/asap7/saltpan_ltj/eco/6_final.$$kind $(ECO_TOP)/final.$$kind || exit 1; done)
 
 # CHECKS
-# Sign-off of each level with its ECO configuration, the tap report and flat
-# timing at both corners, all on the ECO's final files.
+# Sign-off of each level with its ECO configuration, the tap report, the
+# release's own clock and cell-mix checks and flat timing at both corners,
+# all on the ECO's final files.
 eco-signoff-engine:
 	signoff run signoff/ltj_engine_eco.toml -j $(ECO_THREADS) -D eco=$(ECO_NAME) $(ECO_SIGNOFF_FLAGS) \
 	  --out build/signoff/ltj_engine_eco
@@ -146,11 +147,14 @@ eco-htree-report:
 	    > $(ECO_TOP)/logs/htree_report_$$corner.log 2>&1 || { tail $(ECO_TOP)/logs/htree_report_$$corner.log; exit 1; }; \
 	done
 	@cat $(ECO_TOP)/reports/htree_final_slow.txt $(ECO_TOP)/reports/htree_final_fast.txt
-	@for corner in slow fast; do \
-	  awk '/^tap_spread/ {found = 1; if ($$2 > 20) {print "eco: tap spread " $$2 " ps at '"$$corner"' is over 20"; exit 1}} \
-	    END {if (!found) {print "eco: no tap_spread line at '"$$corner"'"; exit 1}}' \
-	    $(ECO_TOP)/reports/htree_final_$$corner.txt || exit 1; \
-	done
+
+# Tap spread, insertion and skew across both levels, SLVT share and hold
+# buffers, judged by the release's own checks on the ECO's files and on the
+# parasitics of its sign-off runs
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks OWN_WORK=$(ECO_BUILD)/own_checks OWN_ENGINE_ODB=$(ECO_ENGINE)/final.odb \
+	  OWN_TOP_ODB=$(ECO_TOP)/final.odb OWN_ENGINE_VIEWS=$(abspath $(ECO_VIEWS)) \
+	  OWN_ENGINE_SIGNOFF=build/signoff/ltj_engine_eco OWN_TOP_SIGNOFF=build/signoff/saltpan_ltj_eco
 
 ECO_FLAT = FLAT_BUILD=$(ECO_BUILD)/flat FLAT_ENGINE_ODB=$(ECO_ENGINE)/final.odb FLAT_TOP_ODB=$(ECO_TOP)/final.odb \
   FLAT_ENGINE_SPEF=$(ECO_ENGINE)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef FLAT_CLOCK_TREE=1
@@ -174,5 +178,30 @@ eco-drill:
 	$(call eco_check,signoff-ltj_engine,$(MAKE) --no-print-directory eco-signoff-engine)
 	$(call eco_check,signoff-saltpan_ltj,$(MAKE) --no-print-directory eco-signoff-top)
 	$(call eco_check,htree-report,$(MAKE) --no-print-directory eco-htree-report)
+	$(call eco_check,own-checks,$(MAKE) --no-print-directory eco-own-checks)
 	$(call eco_check,flat-timing,$(MAKE) --no-print-directory eco-flat-timing)
 	@cat $(ECO_SUMMARY); ! grep -q '^FAIL' $(ECO_SUMMARY)
+
+# SELF-TEST
+# A kept tie pair whose bit moves must come out as one tie move, and a change
+# of the ties that is no move within a pair must stop the patch.
+ECO_CASES = tests/cases/eco
+ECO_SELFTEST = build/eco/selftest
+ECO_CASE_PATCH = openroad -python -exit -no_init flow/common/eco_patch.py -- --odb $(ECO_SELFTEST)/tie_pair.odb \
+  --liberty $(call FLAT_CELL_LIBS,SS)
+
+.PHONY: eco-selftest
+
+eco-selftest:
+	@rm -rf $(ECO_SELFTEST) && mkdir -p $(ECO_SELFTEST)
+	ECO_CASE_ODB=$(ECO_SELFTEST)/tie_pair.odb FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init $(ECO_CASES)/tie_pair_db.tcl \
+	  > $(ECO_SELFTEST)/tie_pair_db.log 2>&1 || { tail $(ECO_SELFTEST)/tie_pair_db.log; exit 1; }
+	$(ECO_CASE_PATCH) --netlist $(ECO_CASES)/tie_pair_moved.v --work $(ECO_SELFTEST)/moved > $(ECO_SELFTEST)/moved.log 2>&1 \
+	  || { tail $(ECO_SELFTEST)/moved.log; exit 1; }
+	grep -qxF 'eco::disconnect {u_rev.u_tie_low_0} L' $(ECO_SELFTEST)/moved/edits.tcl
+	grep -qxF 'eco::connect {u_rev.u_tie_high_0} H {low}' $(ECO_SELFTEST)/moved/edits.tcl
+	test $$(grep -c . $(ECO_SELFTEST)/moved/edits.tcl) -eq 2
+	@echo "selftest tie_pair_moved: one tie move, as it must"
+	$(call own_must_fail,eco_tie_pair_both,$(ECO_CASE_PATCH) --netlist $(ECO_CASES)/tie_pair_both.v \
+	  --work $(ECO_SELFTEST)/both,eco patch: FAIL$(OWN_COMMA) kept ties in u_rev change in a way other than bits moving)
+	@echo "ECO SELFTEST PASS"

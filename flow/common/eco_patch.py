@@ -557,13 +557,21 @@ class Patch:
             new_loaded = new_net is not None and bool(self.new.loads.get(new_net))
             old_loaded = old_net is not None and bool(self.old.loads.get(old_net))
             if new_loaded != old_loaded:
-                scopes[name.rsplit(".", 1)[0]].append((name, pin, new_loaded, old_net))
+                scopes[name.rsplit(".", 1)[0] if "." in name else ""].append((name, pin, new_loaded, old_net))
+        # The two ties of a pair stand side by side, so each tie that loses its
+        # loads pairs with the nearest one that gains them.
+        pairs = []
         for scope, ties in scopes.items():
             lost = [tie for tie in ties if not tie[2]]
             gained = [tie for tie in ties if tie[2]]
-            if len(lost) != 1 or len(gained) != 1:
-                fail(f"kept ties in {scope} change in a way other than one bit moving within its pair")
-            (old_tie, old_pin, _, net), (new_tie, new_pin, _, _) = lost[0], gained[0]
+            if len(lost) != len(gained):
+                fail(f"kept ties in {scope} change in a way other than bits moving within their pairs")
+            for tie in lost:
+                place = self.location(tie[0])
+                partner = min(gained, key=lambda other: sum(abs(a - b) for a, b in zip(self.location(other[0]), place)))
+                gained.remove(partner)
+                pairs.append((tie, partner))
+        for (old_tie, old_pin, _, net), (new_tie, new_pin, _, _) in pairs:
             self.old.cells[old_tie][1][old_pin] = None
             self.old.cells[new_tie][1][new_pin] = net
             self.old.driver[net] = (new_tie, new_pin)
@@ -652,8 +660,11 @@ class Patch:
                 self.cuts[net] = (("pin", old_cell, pin), False, "leaf")
                 return
             fail(f"no output of {old_cell} gives the values of {cell}/{pin}")
-        if value in (0, MASK):
-            self.constants[net] = 1 if value == MASK else 0
+        # Only a tie is taken as a constant. A net that random values leave at
+        # one value, such as a 32-bit equality, joins the cone instead.
+        function = self.library[master]["pins"][pin].get("function", "")
+        if function in ("0", "1"):
+            self.constants[net] = int(function)
             return
         choices = [(old_net, False) for old_net in self.by_value.get(value, [])] + \
                   [(old_net, True) for old_net in self.by_value.get(MASK ^ value, [])]
