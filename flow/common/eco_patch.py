@@ -499,9 +499,13 @@ class Patch:
     def compare(self):
         # Each sink: (database cell or "" for a port, pin, new net)
         self.sinks = []
+        doubtful = []
         for new_name, old_name in self.pairs.items():
+            new_net, old_net = self.new.cells[new_name][1]["D"], self.old.cells[old_name][1]["D"]
             if self.new_model.next_state(new_name, self.new_leaf) != self.old_model.next_state(old_name, self.old_leaf):
-                self.sinks.append((old_name, "D", self.new.cells[new_name][1]["D"]))
+                self.sinks.append((old_name, "D", new_net))
+            elif self.doubtful(new_net):
+                doubtful.append((old_name, new_net, old_net))
         for name, (master, pins) in self.new.cells.items():
             kind = self.new_model.kind(master)
             if kind not in ("gate", "macro"):
@@ -524,12 +528,29 @@ class Patch:
                 continue
             if self.new_model.value(net, self.new_leaf) != self.old_model.value(self.old.ports[port], self.old_leaf):
                 self.sinks.append(("", port, net))
+        # Random values miss a change that shows only in rare cases, inside a
+        # 32-bit equality for example. A register whose input random values
+        # leave at one value is compared by SAT.
+        if doubtful:
+            failed = self.equal([(new_net, old_net, False) for _, new_net, old_net in doubtful], "doubtful")
+            self.sinks += [(old_name, "D", new_net) for (old_name, new_net, _), bad in zip(doubtful, failed) if bad]
+            self.say(f"{len(doubtful)} registers with equal values compared by SAT, {sum(failed)} of them changed")
         for name in self.new_registers:
             self.sinks.append((None, name, self.new.cells[name][1]["D"]))
         for cell, pin, _ in self.sinks:
             self.say(f"changed: {'new register ' + pin if cell is None else (cell + '/' + pin if cell else 'port ' + pin)}")
         if not self.sinks:
             self.say("the netlists agree: nothing to change")
+
+    def doubtful(self, net):
+        if net in (-1, -2, None) or self.new_model.value(net, self.new_leaf) not in (0, MASK):
+            return False
+        cell, pin = self.new.driver.get(net, ("", ""))
+        if cell == "":
+            return False
+        master = self.new.cells[cell][0]
+        return self.new_model.kind(master) == "logic" and \
+            self.library[master]["pins"][pin].get("function") not in ("0", "1")
 
     def clock_pin(self, master, pin):
         cell = self.library.get(master)
@@ -682,9 +703,17 @@ class Patch:
     # A cut on a net found by its values is proved by SAT in Yosys: the cones
     # of both nets, down to the common leaves, must agree.
     def prove(self):
-        matches = [(net, target, inverted) for net, (target, inverted, how) in self.cuts.items() if how == "match"]
+        matches = [(net, target[1], inverted) for net, (target, inverted, how) in self.cuts.items() if how == "match"]
         if not matches:
             return []
+        failed = self.equal(matches, "cuts")
+        refused = [(net, target) for (net, target, _), bad in zip(matches, failed) if bad]
+        self.say(f"{len(matches)} cuts on nets found by their values, {len(matches) - len(refused)} proved by SAT")
+        return refused
+
+    # Proves each pair (new net, database net, inverted) equal over the
+    # common leaves; returns for each pair whether it failed.
+    def equal(self, matches, module):
         lines = []
         leaves = {}
         written = {}
@@ -736,26 +765,25 @@ class Patch:
         checks = []
         for number, (net, target, inverted) in enumerate(matches):
             new_wire = expression(self.new, self.new_model, self.new_leaf, "n", net)
-            old_wire = expression(self.old, self.old_model, self.old_leaf, "o", target[1])
+            old_wire = expression(self.old, self.old_model, self.old_leaf, "o", target)
             checks.append(f"  assign check{number} = {new_wire} ^ {'~' if inverted else ''}{old_wire};")
-        path = self.work / "cuts.v"
+        path = self.work / f"{module}.v"
         with open(path, "w") as file:
             ports = list(leaves.values()) + [f"check{number}" for number in range(len(matches))]
-            file.write(f"module cuts({', '.join(ports)});\n")
+            file.write(f"module {module}({', '.join(ports)});\n")
             for name in leaves.values():
                 file.write(f"  input {name};\n")
             for number in range(len(matches)):
                 file.write(f"  output check{number};\n")
             file.write("\n".join(lines + checks) + "\nendmodule\n")
-        script = f"read_verilog {path}; prep -top cuts; " + \
+        script = f"read_verilog {path}; prep -top {module}; " + \
             "; ".join(f"sat -prove check{number} 0" for number in range(len(matches)))
         result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
         verdicts = re.findall(r"SAT proof finished - (no model found: SUCCESS|model found: FAIL)", result.stdout)
         if result.returncode or len(verdicts) != len(matches):
-            fail(f"yosys could not prove the cuts ({path}): {result.stderr.strip()[-300:]}")
-        refused = [(net, target[1]) for (net, target, _), verdict in zip(matches, verdicts) if "FAIL" in verdict]
-        self.say(f"{len(matches)} cuts on nets found by their values, {len(matches) - len(refused)} proved by SAT")
-        return refused
+            (self.work / f"{module}.log").write_text(result.stdout + result.stderr)
+            fail(f"yosys could not prove {path} (log {module}.log): {result.stderr.strip()[-300:]}")
+        return ["FAIL" in verdict for verdict in verdicts]
 
     # MAPPING ONTO THE SPARE KINDS
     # The cone goes to ABC with only the gates that the spare clusters hold.
@@ -1072,13 +1100,13 @@ def main():
     patch = Patch(arguments)
     patch.tie_moves()
     patch.simulate()
+    patch.index()
     patch.compare()
     if not patch.sinks:
         (patch.work / "edits.tcl").write_text("\n".join(
             f"eco::disconnect {{{patch.old.original[old]}}} {old_pin}\neco::connect {{{patch.old.original[new]}}} {new_pin} {{{net}}}"
             for old, old_pin, new, new_pin, net in patch.moves) + "\n")
         return
-    patch.index()
     refused = set()
     for _ in range(5):
         patch.walk(refused)
