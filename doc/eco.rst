@@ -170,6 +170,11 @@ TIELO of its pair for the TIEHI, and ``REVISION`` reads metal revision 1.
    * - ``make eco-htree-report``, ``make eco-own-checks``, ``make eco-flat-timing``
      - the tap report, the own clock and cell-mix checks and flat timing on the ECO's final files
 
+Sign-off's ``record`` check holds each configuration's figures to
+``runs/signoff.csv``, which has no rows for the ECO configurations until a
+drill records them: the first run is ``make eco-drill
+ECO_SIGNOFF_FLAGS=--record``, and ``runs/signoff.csv`` is committed after it.
+
 ``ECO_NAME`` selects another ECO, ``ECO_ENGINE_START`` and ``ECO_TOP_START``
 other final databases (without their suffix), and ``-D start=FILE`` the
 start of sign-off's ``frozen`` check.

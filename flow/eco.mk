@@ -1,13 +1,6 @@
 # METAL-ONLY ECO ON SPARE CELLS
-# An ECO named ECO_NAME builds in build/eco/ECO_NAME from the released final
-# databases in build/, and leaves them as they are. Its RTL is a copy of
-# rtl/, tb/ and sim/ with eco/ltj_engine_ECO_NAME.patch and
-# eco/saltpan_ltj_ECO_NAME.patch applied (either may be absent). Each level
-# is resynthesised with its own settings, and flow/common/eco_spares.tcl
-# maps the changed registers' cones onto the level's spare cells and routes
-# only the nets that gain or lose a pin. The partition's new views then carry
-# the top's ECO, its GDS merge, sign-off of both levels, the tap report and
-# flat timing. A step runs again only when the hash of its inputs changes.
+# An ECO builds in build/eco/ECO_NAME from the released final databases in
+# build/, which it only reads. Its RTL is a patched copy (doc/eco.rst).
 ECO_NAME ?= drill
 ECO_BUILD = build/eco/$(ECO_NAME)
 ECO_SOURCE = $(ECO_BUILD)/source
@@ -47,7 +40,7 @@ eco-source:
 	$(call eco_step,source,cat $(ECO_PATCHES) $$(find rtl tb sim -type f | sort), \
 	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb sim $(ECO_SOURCE)/ && \
 	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $(abspath $$patch) || exit 1; done)
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) -i $$(realpath $$patch) || exit 1; done)
 
 # PARTITION
 # Synthesis reads the copy with the partition's own settings.
@@ -59,7 +52,7 @@ ECO_ENGINE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(E
 ECO_ENGINE_RESULTS = $(ECO_ENGINE)/results/asap7/ltj_engine/eco
 
 eco-engine-synth: eco-source
-	$(call eco_step,engine-synth,yosys -V; cat $(ECO_BUILD)/source.done $(ENGINE_CONFIG) flow/common/asap7.mk \
+	$(call eco_step,engine-synth,yosys -V; cat $(ECO_ENGINE_RTL) $(ENGINE_CONFIG) flow/common/asap7.mk \
 	  flow/common/check_sdc.tcl constraints/ltj_engine.func.sdc, \
 	  $(ECO_ENGINE_ORFS) DESIGN_CONFIG=$(abspath $(ENGINE_CONFIG)) VERILOG_FILES="$(ECO_ENGINE_RTL)" \
 	    do-yosys-canonicalize do-yosys && \
@@ -105,7 +98,7 @@ ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ECO_
 ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/saltpan_ltj/eco
 
 eco-top-synth: eco-source eco-engine-views
-	$(call eco_step,top-synth,yosys -V; cat $(ECO_BUILD)/source.done $(ECO_BUILD)/engine-views.done \
+	$(call eco_step,top-synth,yosys -V; cat $(ECO_TOP_RTL) $(ECO_BUILD)/engine-views.done \
 	  flow/saltpan_ltj/config.mk flow/common/asap7.mk constraints/saltpan_ltj.func.sdc, \
 	  $(ECO_TOP_ORFS) DESIGN_CONFIG=$(abspath flow/saltpan_ltj/config.mk) VERILOG_FILES="$(ECO_TOP_RTL)" \
 	    do-yosys-canonicalize do-yosys && \
