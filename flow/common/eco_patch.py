@@ -628,16 +628,42 @@ class Patch:
             return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
         return self.location(cell)
 
-    # A net that gains a pin is routed again whole, so a cut or a scan enable
-    # prefers a net with few pins near the place, over a high-fanout one such
-    # as the reset: each pin counts as PIN_COST um of distance.
+    # A net that gains a pin is routed again whole, on the ECO's layers only,
+    # so a cut or a scan enable prefers a short net with few pins near the
+    # place: its cost is the distance to its nearest pin, its half-perimeter
+    # and PIN_COST um for each pin. A net with wires above the ECO's top
+    # layer would lose them, and is taken only when no other will do.
     def reach(self, net, anchor):
         pins = [self.location(cell) if cell else self.net_location(net) for cell, _ in self.old.loads.get(net, [])]
         pins.append(self.net_location(net))
         pins = [pin for pin in pins if pin is not None]
-        if anchor is None or not pins:
-            return len(pins) * PIN_COST * self.dbu
-        return min(abs(pin[0] - anchor[0]) + abs(pin[1] - anchor[1]) for pin in pins) + len(pins) * PIN_COST * self.dbu
+        if not pins:
+            return 0
+        xs, ys = [pin[0] for pin in pins], [pin[1] for pin in pins]
+        cost = max(xs) - min(xs) + max(ys) - min(ys) + len(pins) * PIN_COST * self.dbu
+        if anchor is not None:
+            cost += min(abs(pin[0] - anchor[0]) + abs(pin[1] - anchor[1]) for pin in pins)
+        if self.above_top(net):
+            cost += 10 ** 9
+        return cost
+
+    def above_top(self, net):
+        wire = self.block.findNet(self.old.net_names[net]).getWire()
+        if wire is None or self.arguments.top_layer is None:
+            return False
+        top = self.db.getTech().findLayer(self.arguments.top_layer).getRoutingLevel()
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                item = shape.shape
+                layer = item.getTechVia().getTopLayer() if item.getType() == odb.dbShape.TECH_VIA else \
+                    item.getVia().getTopLayer() if item.isVia() else item.getTechLayer()
+                if layer.getRoutingLevel() > top:
+                    return True
+        return False
 
     def walk(self, refused):
         self.cuts = {}
@@ -691,7 +717,8 @@ class Patch:
                   [(old_net, True) for old_net in self.by_value.get(MASK ^ value, [])]
         choices = [choice for choice in choices if (net, choice[0]) not in refused]
         if choices:
-            old_net, inverted = min(choices, key=lambda choice: (choice[1], self.reach(choice[0], anchor)))
+            old_net, inverted = min(choices, key=lambda choice: self.reach(choice[0], anchor)
+                                    + choice[1] * PIN_COST * self.dbu)
             self.cuts[net] = (("net", old_net), inverted, "match")
             return
         self.cone[net] = cell
@@ -1093,6 +1120,7 @@ def main():
     parser.add_argument("--abc-gates", default="NAND,NOR,XOR,OAI4")
     parser.add_argument("--net-prefix", default="eco_net_")
     parser.add_argument("--exclude", help="file of spares not to use")
+    parser.add_argument("--top-layer", help="highest layer that the ECO routes on")
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args(sys.argv[1:] if "--" not in sys.argv else sys.argv[sys.argv.index("--") + 1:])
     sys.setrecursionlimit(100000)

@@ -31,7 +31,7 @@ eco_helper $::env(LOG_DIR)/eco_patch.log "eco patch:" openroad -python -exit -no
   --odb $results/eco_in.odb --netlist $::env(ECO_NETLIST) --liberty {*}$::env(SLOW_LIB_FILES) \
   --hold {*}$::env(ECO_HOLD_PORTS) --ignore-ports {*}$::env(ECO_IGNORE_PORTS) \
   --spare-prefix $::env(ECO_SPARE_PREFIX) --net-prefix $::env(ECO_NET_PREFIX) --work $work \
-  --exclude $results/excluded_spares.txt
+  --exclude $results/excluded_spares.txt --top-layer [lindex [split $::env(ECO_SIGNAL_LAYERS) -] end]
 
 # EDITS
 # Every net that gains or loses a pin is routed again. A spare keeps
