@@ -54,12 +54,23 @@ their kind of flop, and the few without a name of their own match by their
 next state.
 
 A register, clock-gate input, macro input or output port whose values differ
-has changed. Its fan-in cone in the new netlist is walked back until each
-net has a net of the same values, or of the opposite values, in the
-database. Every such cut is proved by SAT in Yosys before it is used, and a
-cut that fails the proof is refused and the walk is repeated. The gates
+has changed. Random values miss a change that shows only in rare cases, so
+a register whose input they leave at one value (a wide equality, for
+example) is compared by SAT as well. The fan-in cone of each changed
+register in the new netlist is walked back until each net has a net of the
+same values, or of the opposite values, in the database. Only a tie is taken
+as a constant. Every such cut is proved by SAT in Yosys before it is used,
+and a cut that fails the proof is refused and the walk is repeated. The gates
 between the cuts and the changed register go to ABC with only the gates that
 a cluster holds (NAND2, NOR2, XOR2, OAI22 and the inverter).
+
+A net that gains a pin is routed again whole, so among the nets of the right
+values the walk takes the one with the least cost: its distance from the
+changed register, its half-perimeter, and 1 um for each pin. A net with
+wires above the ECO's top layer would lose them and is taken only when no
+other will do. On the top vehicle the first choice without this cost had
+been a long M6 and M7 net of ``ctrl_ready``, which lost its upper wires and
+103 ps of setup.
 
 A new register that nothing depends on is left out, since the flow leaves
 such registers of the release out too. A register that the change removes
@@ -108,8 +119,21 @@ then replayed into the edited database, whose other wires are untouched.
 
 The partition's ECO routes on M2 to M5, as the partition does. The top's
 ECO routes on M2 to M5 as well, so that the H-tree on M6 and M7 and the
-power mesh above stand as released. A violation left by the router stops
-the ECO and lists the held nets in it.
+power mesh above stand as released. A changed net that had wires on M6 or
+M7 loses them, which ``frozen`` reports; ``ECO_SIGNAL_LAYERS`` in
+``flow/saltpan_ltj/eco_spares.mk`` and the configuration's ``layers`` then
+have to name M6 and M7 together.
+
+A spare's open output had no net when the block was routed, so wires may
+cover every access point of its pin. A violation that the router leaves at
+a spare takes that spare out of the next try, up to ``ECO_TRIES`` tries;
+any other violation stops the ECO and lists the held nets in it.
+
+The router in the scratch session does not see everything that sign-off's
+checker sees between the new wires and the held ones. On the partition
+vehicle a patch of minimum area that it added at the end of the reset net
+stood 18 nm from a held M3 wire, a corner spacing that sign-off's
+``routing`` check reported and the router had not.
 
 Sign-off
 ~~~~~~~~

@@ -192,6 +192,14 @@ def route(arguments):
     print("eco route: region %.2f %.2f %.2f %.2f um, %d nets held as special wiring in it, %d cells outside it "
           "taken out, %d nets to route" % (*(value / dbu for value in box), held, removed, len(changed)))
 
+    # Places where the checker found a new wire too close to a held one in an
+    # earlier try are kept free of new wires
+    if arguments.keep_out:
+        for line in open(arguments.keep_out):
+            layer, *box = line.split()
+            x1, y1, x2, y2 = (int(float(value) * dbu) for value in box)
+            odb.dbObstruction_create(block, tech.getDB().getTech().findLayer(layer), x1, y1, x2, y2)
+
     tcl = design.evalTclString
     tcl(f"set_routing_layers -signal {arguments.signal_layers} -clock {arguments.clock_layers}")
     tcl(f"set_global_routing_layer_adjustment {arguments.signal_layers} {arguments.adjustment}")
@@ -331,6 +339,44 @@ def splice(arguments):
     print(f"eco route: wiring of {len(routed['nets'])} nets spliced into {arguments.out}")
 
 
+# CHECK OF THE SPLICED DATABASE
+# The router in the scratch session takes the held nets for fixed special
+# wiring and misses some rules against them, such as corner spacing to a
+# patch of minimum area that it adds at the end. The router's checker is
+# run on the spliced database, cut down to the region, and each violation
+# that touches a changed net becomes a keep-out for the next try.
+def check(arguments):
+    changed = set(open(arguments.nets).read().split())
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(arguments.odb)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    box = region(block, changed, int(arguments.margin * dbu))
+    for inst in list(block.getInsts()):
+        shape = inst.getBBox()
+        if not inside(box, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+            inst.setDoNotTouch(False)
+            odb.dbInst.destroy(inst)
+    design.evalTclString("drt::check_drc -box {%d %d %d %d} -output_file %s" % (*box, arguments.report))
+    markers = []
+    for text in open(arguments.report).read().split("violation type:")[1:]:
+        nets = [source[4:] for source in re.search(r"srcs:(.*)", text).group(1).split() if source.startswith("net:")]
+        place = re.search(r"bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\) on Layer (\S+)", text)
+        if place is None:
+            fail(f"unread marker in {arguments.report}: {text.strip()[:200]}")
+        if any(net in changed for net in nets):
+            markers.append((text.split()[0], nets, place.groups()))
+    for kind, nets, (x1, y1, x2, y2, layer) in markers:
+        print(f"eco route: checker finds {kind} of {' and '.join(nets)} on {layer} at {x1} {y1}")
+    print(f"eco route: checker finds {len(markers)} violations at changed nets")
+    if markers:
+        with open(arguments.keep_out, "a") as file:
+            for _, _, (x1, y1, x2, y2, layer) in markers:
+                file.write(f"{layer} {float(x1) - 0.05:.3f} {float(y1) - 0.05:.3f} {float(x2) + 0.05:.3f} {float(y2) + 0.05:.3f}\n")
+        fail(f"{len(markers)} violations at changed nets, kept out of the next try")
+
+
 parser = argparse.ArgumentParser()
 steps = parser.add_subparsers(dest="step", required=True)
 scratch = steps.add_parser("route")
@@ -344,10 +390,17 @@ scratch.add_argument("--clock-layers", required=True)
 scratch.add_argument("--adjustment", default="0.25")
 scratch.add_argument("--margin", type=float, default=20.0)
 scratch.add_argument("--blocked-layers", required=True)
+scratch.add_argument("--keep-out")
 scratch.add_argument("--route-args", default="")
 joined = steps.add_parser("splice")
 joined.add_argument("--odb", required=True)
 joined.add_argument("--wires", required=True)
 joined.add_argument("--out", required=True)
+checked = steps.add_parser("check")
+checked.add_argument("--odb", required=True)
+checked.add_argument("--nets", required=True)
+checked.add_argument("--report", required=True)
+checked.add_argument("--keep-out", required=True)
+checked.add_argument("--margin", type=float, default=20.0)
 arguments = parser.parse_args(sys.argv[1:] if "--" not in sys.argv else sys.argv[sys.argv.index("--") + 1:])
-{"route": route, "splice": splice}[arguments.step](arguments)
+{"route": route, "splice": splice, "check": check}[arguments.step](arguments)

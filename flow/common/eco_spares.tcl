@@ -127,24 +127,15 @@ set lefs {}
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   lappend lefs --lef $lef
 }
-file delete $work/wires.json.violations
-set failed [catch {
-  eco_helper $::env(LOG_DIR)/eco_route.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
-    $scripts/eco_route.py -- route --def $work/edited.def {*}$lefs --nets $work/changed_nets.txt \
-    --wires $work/wires.json --drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    --signal-layers $::env(ECO_SIGNAL_LAYERS) --clock-layers $::env(ECO_CLOCK_LAYERS) \
-    --blocked-layers $::env(ECO_BLOCKED_LAYERS) --margin $::env(ECO_REGION_MARGIN) \
-    --route-args=$::env(ECO_ROUTE_ARGS)
-} message]
-
 # SPARES THAT THE ROUTER COULD NOT REACH
 # A spare's open output had no net when the block was routed, so wires may
 # cover every access point of its pin. Rather than move those wires, the
 # spares under a violation are left out and make runs the ECO again.
-if {$failed} {
+proc eco_blocked_spares {work results message} {
   if {![file exists $work/wires.json.violations]} {
     error $message
   }
+  set block [ord::get_db_block]
   set file [open $work/wires.json.violations]
   set boxes [split [string trim [read $file]] \n]
   close $file
@@ -169,7 +160,42 @@ if {$failed} {
   close $file
   error "eco: route violations at spares $blocked, which are left out of the next try"
 }
-eco_helper $::env(LOG_DIR)/eco_splice.log "eco route:" openroad -python -exit $scripts/eco_route.py -- splice \
-  --odb $work/edited.odb --wires $work/wires.json --out $results/5_route.odb
+
+# The checker's findings at changed nets are kept free in the next try, up
+# to ECO_ROUTE_TRIES tries.
+file delete $work/keep_out.txt
+for {set try 1} {1} {incr try} {
+  file delete $work/wires.json.violations
+  set keep_out {}
+  if {[file exists $work/keep_out.txt]} {
+    set keep_out [list --keep-out $work/keep_out.txt]
+  }
+  set failed [catch {
+    eco_helper $::env(LOG_DIR)/eco_route_$try.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
+      $scripts/eco_route.py -- route --def $work/edited.def {*}$lefs --nets $work/changed_nets.txt \
+      --wires $work/wires.json --drc $::env(REPORTS_DIR)/eco_route_drc_$try.rpt \
+      --signal-layers $::env(ECO_SIGNAL_LAYERS) --clock-layers $::env(ECO_CLOCK_LAYERS) \
+      --blocked-layers $::env(ECO_BLOCKED_LAYERS) --margin $::env(ECO_REGION_MARGIN) \
+      --route-args=$::env(ECO_ROUTE_ARGS) {*}$keep_out
+  } message]
+  if {$failed} {
+    eco_blocked_spares $work $results $message
+  }
+  eco_helper $::env(LOG_DIR)/eco_splice_$try.log "eco route:" openroad -python -exit $scripts/eco_route.py -- splice \
+    --odb $work/edited.odb --wires $work/wires.json --out $results/5_route.odb
+  set failed [catch {
+    eco_helper $::env(LOG_DIR)/eco_check_$try.log "eco route:" openroad -python -exit -threads $::env(NUM_CORES) \
+      $scripts/eco_route.py -- check --odb $results/5_route.odb --nets $work/changed_nets.txt \
+      --report $::env(REPORTS_DIR)/eco_check_$try.rpt --keep-out $work/keep_out.txt \
+      --margin $::env(ECO_REGION_MARGIN)
+  } message]
+  if {!$failed} {
+    break
+  }
+  if {$try >= $::env(ECO_ROUTE_TRIES)} {
+    error "eco: the checker still finds violations at changed nets after $try tries"
+  }
+}
+
 # The flow's final report and GDS steps read these two
 file copy -force $results/eco_in.sdc $results/5_route.sdc

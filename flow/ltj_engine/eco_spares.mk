@@ -15,3 +15,4 @@ export ECO_CLOCK_LAYERS = M4-M5
 export ECO_BLOCKED_LAYERS = M1 M2 M3 M4 M5
 export ECO_REGION_MARGIN = 20
 export ECO_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
+export ECO_ROUTE_TRIES = 3
