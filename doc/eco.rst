@@ -129,11 +129,15 @@ cover every access point of its pin. A violation that the router leaves at
 a spare takes that spare out of the next try, up to ``ECO_TRIES`` tries;
 any other violation stops the ECO and lists the held nets in it.
 
-The router in the scratch session does not see everything that sign-off's
-checker sees between the new wires and the held ones. On the partition
-vehicle a patch of minimum area that it added at the end of the reset net
-stood 18 nm from a held M3 wire, a corner spacing that sign-off's
-``routing`` check reported and the router had not.
+The router in the scratch session takes the held nets for fixed special
+wiring and misses some rules against them. On the partition vehicle a patch
+of minimum area that it added at the end of the reset net stood 18 nm from
+a held M3 wire, a corner spacing that sign-off's ``routing`` check reported
+and the router had not. The router's checker therefore runs on the spliced
+database, cut down to the region, and every violation that touches a
+changed net is kept free of new wires in the next try, up to
+``ECO_ROUTE_TRIES`` tries. The check took 2 minutes and 9.4 GB on the
+partition vehicle.
 
 Sign-off
 ~~~~~~~~
