@@ -70,7 +70,7 @@ Release 1.1 is not signed off yet. Its first run
   finished when the session ended. The top's sign-off, the own scripts on
   the top, the hand-off views and the build time of release 1.1 are open.
 
-Done for release 1.1 and covered by tests in CI:
+Done for release 1.1:
 
 - Spare clusters in both levels (`flow/common/spares.tcl`), dont_touch
   but the flop, FIRM after the first detailed placement and checked in place
@@ -78,7 +78,8 @@ Done for release 1.1 and covered by tests in CI:
 - Stitching, the floorplan check, the scan flush and the clock tree check
   leave out unconnected spares and count connected ones; the floorplan check
   judges the clusters and the largest distance to them (14.7 um in the
-  partition). Each check has a bad case that it fails.
+  partition, 18.5 um in the top's spine, on the placed layouts of the
+  first run). Each check has a bad case that it fails.
 - The `REVISION` register and `scripts/check_metal_revision.py`, with its
   bad cases; the bench reads the register.
 - Tests for the mutants that runs/mutants.rst named; the partition now
@@ -90,8 +91,11 @@ Open for release 1.1:
   so their readers stretch to the read mux. They must be placed where their
   loads are.
 - The ECO stage's routed pass, which has not yet finished a run at the top.
-- The metal-only ECO flow and its drill (`make eco-drill`), which are not
-  yet run on a 1.1 database; see below.
+- The metal-only ECO flow and its drill (`make eco-drill`, `doc/eco.rst`):
+  written, and run so far on test vehicles made from release 1.0's layouts
+  with spares put in place of fill ([record](runs/eco_vehicle.rst)). The
+  drill has not run on a release 1.1 database, so neither level has an ECO
+  sign-off yet.
 - The release 1.1 run and its figures; the build-time aim of under 4 hours.
 
 RTL is frozen (the specification, section RTL freeze). Two changes have
