@@ -102,15 +102,18 @@ resized one inverter and added one buffer, which needs its routed pass. That
 pass, an incremental detailed route over the whole die, stopped twice on a
 pin without an access point (``DRT`` on the SE pin of a landing-queue flop,
 then the SI pin of a staging flop), removed those nets' wires and started
-again. On the top's placed layout the floorplan check passed (609 items) with 62
+again. Its third try stood at 1,551 violations after its first iteration.
+
+On the top's placed layout the floorplan check passed (609 items) with 62
 spare clusters (at least 46 called for), every grid point of the spine with
 its cluster and at most 18.46 um from a spine row point to a cluster centre.
 On its final layout before the ECO stage, ``check_metal_revision.py`` found
 the eight tie pairs side by side, each bit on one tie, and read revision
 0x00.
 
-The ECO's routed pass was still routing when the session ended, so the top's sign-off,
-the own scripts on the top and the hand-off views did not run.
+The ECO's routed pass was still routing when the session ended, so the
+top's sign-off, the own scripts on the top and the hand-off views did not
+run.
 
 Open after this run
 -------------------
