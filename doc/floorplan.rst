@@ -187,8 +187,8 @@ Spare cells
 
 The partition carries spare gates, so that a late fix can be made in metal
 alone. They stand in clusters of ten cells on a grid of 20 um over the whole
-core. The paths of the partition keep about 18 ps of setup, and at this
-pitch every row site lies within 10 um of a grid line in x and in y.
+core. A fix inside the partition has little setup to spend (release 1.0
+left +18.0 ps at SS), and at this pitch every row site lies within 10 um of a grid line in x and in y.
 
 .. list-table::
    :header-rows: 1
