@@ -222,7 +222,7 @@ signoff come from ``signoff run`` with extracted parasitics.
      - :doc:`release`
    * - release 1.1, first run
      - both, ``make signoff SIGNOFF_FLAGS=--release``
-     - partition signed off; top's ECO stage still routing at the end of the session
+     - partition signed off; top's ECO stage stopped in its routed pass
      - +5.9 (partition, signoff)
      - 0
      - +6.8 at FF (partition)

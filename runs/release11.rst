@@ -7,8 +7,8 @@ the locked limits beside the clone, on this machine (15 cores, 47 GB). Other
 work ran beside it on the same machine (helper flows, CI and mutant runs at
 up to 8 threads), so its times are upper bounds. It is not a release: the
 partition's sign-off failed first on the bench, which had not yet been
-taught the new ``REVISION`` register, and the session ended while the top's
-ECO stage was still routing.
+taught the new ``REVISION`` register, and we stopped it while the top's ECO
+stage was still routing, after 4 h 2 min, to land the session's work.
 
 Partition
 ---------
@@ -111,9 +111,9 @@ On its final layout before the ECO stage, ``check_metal_revision.py`` found
 the eight tie pairs side by side, each bit on one tie, and read revision
 0x00.
 
-The ECO's routed pass was still routing when the session ended, so the
-top's sign-off, the own scripts on the top and the hand-off views did not
-run.
+We stopped the run in the ECO's third try, to land the session's work, so
+the top's sign-off, the own scripts on the top and the hand-off views did
+not run.
 
 Open after this run
 -------------------

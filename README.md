@@ -66,9 +66,10 @@ Release 1.1 is not signed off yet. Its first run
   clock gates that stalled it was spread ([record](runs/ltj_engine_hotspot.rst)).
 - Top: built to its final GDS with 620 spare cells, the `REVISION` register
   and its tie pairs. Its ECO stage found two read nets of the metal revision
-  and one port-buffer net over the slew limit, and its routed pass had not
-  finished when the session ended. The top's sign-off, the own scripts on
-  the top, the hand-off views and the build time of release 1.1 are open.
+  and one port-buffer net over the slew limit. Its routed pass had not
+  converged after three tries when we stopped the run. The top's sign-off,
+  the own scripts on the top, the hand-off views and the build time of
+  release 1.1 are open.
 
 Done for release 1.1:
 
