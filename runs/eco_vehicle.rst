@@ -8,27 +8,28 @@ in place of fill and decap cells, by a scratch script that is not part of
 the repository:
 
 - Partition: 14 clusters at the 20 um grid points between x = 85 and 141 um
-  and y = 85 and 175 um, around the tile port and the output registers,
-  each cell on legal sites near its point, nothing else moved and the gaps
-  filled again. The tie nets were routed by the stage's own route, with
-  every other net held. Six nets ran over a spare's pins and were routed
-  again there, since those spares came after the routing.
+  and y = 85 and 175 um, around the tile port and the output registers.
 - Top: 11 clusters at the 25 um grid points of the spine's centre column
-  from y = 20 to 140 um, beside the control registers, placed only where no
-  M2 wire or V1 via crossed the cell, and their tie nets routed the same way.
+  from y = 20 to 140 um, beside the control registers.
+
+Each cell went onto legal sites near its point where no M2 wire or V1 via
+crossed it, nothing else moved, and the gaps were filled again. The tie nets
+were routed by the stage's own route with every other net held, and came
+out clean at both levels.
 
 Neither vehicle has the metal-revision tie pairs of 1.1, so the top's drill
-patch, which moves one of them, was not run. The top took a scratch patch in
-their place: the low byte of ``ID`` reads ``CONTEXTS`` + 1, which changes
-the read data register's bit 0.
+patch, which moves one of them, was not run on a layout. The tie move was
+run on the small case of ``make eco-selftest`` instead. The top took a
+scratch patch in its place: ``IRQ_ENABLE`` resets to 1, which changes the
+input of one register of ``u_csr`` on ``ctrl_clk``.
 
-Partition ECO
--------------
+Partition
+---------
 
 The drill's patch (``eco/ltj_engine_drill.patch``) was resynthesized with
-the partition's settings in 67 s. Its netlist has 223 cells more than the
-release's, from synthesis alone; the patch found the two registers that the
-change touches and nothing else:
+the partition's settings in 67 s. The netlist has 223 cells more than the
+release's, from synthesis alone, and the patch found the two registers that
+the change touches and nothing else:
 
 ::
 
@@ -37,23 +38,78 @@ change touches and nothing else:
    eco patch: 91 registers with equal values compared by SAT, 0 of them changed
    eco patch: changed: st_drop$_SDFF_PN0_/D
    eco patch: 3 cuts on nets found by their values, 3 proved by SAT
-   eco patch: cone of 1 gates from the new netlist, 4 inputs, mapped to 1 INVx1_ASAP7_75t_R, 1 NAND2x1_ASAP7_75t_R, 1 NOR2x1_ASAP7_75t_R
+   eco patch: cone of 1 gates from the new netlist, 4 inputs, mapped to 1 INVx1_ASAP7_75t_R, 2 NAND2x1_ASAP7_75t_R
 
 The new register takes its input from the net that fed ``st_drop``'s
-register before, which the walk found by its values and SAT proved. Two
-registers of ``cfg_program`` that synthesis kept this time and the release
-did not drive nothing and were left out, as the flow leaves them out.
-
-All five spares came from one cluster, 0.4 to 8.6 um from the places that
+register before. Two registers of ``cfg_program`` that synthesis kept this
+time drive nothing and were left out, as the flow leaves them out. The flop
+and four gates came from two clusters, 1.2 to 20.9 um from the places that
 their pins pulled them to. The flop was clocked from the nearest leaf of
-``clk`` (2.6 um) and joined the scan chain ahead of the nearest chained
-flop, through the cluster's hold buffer. Twelve nets gained or lost a pin
-and were routed again: the new ones, the cluster's tie net, the clock leaf,
-a scan enable, the reset and the old input net of ``st_drop``.
+``clk``, 4.0 um away, and joined the scan chain ahead of the nearest chained
+flop through its cluster's hold buffer. Thirteen nets gained or lost a pin
+and were routed again in a region of 39 by 73 um.
 
-Not recorded here
------------------
+The first try's route was clean in the scratch session, but the checker on
+the spliced database found one corner spacing of 18 nm on M3 between the
+reset copy ``_1778_`` and a held net. The second try, with that spot kept
+free, was clean. Sign-off with ``signoff/ltj_engine_eco.toml`` on an earlier
+result of the same patch, before the check was added:
 
-This record stops at the partition's routing. The vehicles' sign-off
-results, the top's vehicle ECO and their run times are not written down
-yet, and the drill has not run on a release 1.1 database.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen``
+     - PASS, 11 of 11 (base layers, pins, outline; V5 to M9 held)
+   * - ``equiv``
+     - PASS against the resynthesized netlist, 151 s
+   * - ``structure``, ``placement``, ``grid``, ``electrical``, ``clocks``
+     - PASS
+   * - ``slack``
+     - PASS: setup +17.4 ps at SS, hold +6.5 ps at FF (release: +18.0, +6.4)
+   * - ``routing``
+     - FAIL on that vehicle, 62 markers, of which 7 touched the ECO's nets
+
+Most markers of that run lay between existing wires and spares that the
+first vehicle had put under them, which is why the vehicle was built again
+with the spares clear of M2 and V1. The ECO's own were the corner spacing
+above and the pins of two such spares. The checker in the stage was added
+for them.
+
+Top
+---
+
+The scratch patch was resynthesized in 33 s on the partition's new views.
+Its cone was two gates, mapped to an inverter, two NAND2 and a NOR2 from two
+clusters 1.9 to 22.4 um from their places.
+
+The first version chose a long net of ``ctrl_ready`` with wires on M6 and
+M7 for one input. Routed again on M2 to M5, it lost 103 ps of setup on six
+endpoints, and ``frozen`` found its M6 and M7 wires gone. The cut now goes to
+the net of least distance, half-perimeter and pin count, and a net with
+wires above the ECO's top layer only when no other will do. The choice is
+then a short copy of ``ctrl_ready``.
+
+Times
+-----
+
+On 4 threads, with other jobs on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - partition synthesis
+     - 67 s
+   * - partition ECO: patch, two tries of route, splice and check, final report, GDS
+     - 925 s (patch 22 s; route 219 s and 194 s; check 134 s and 133 s; final report and GDS about 3 minutes)
+   * - partition views, three corners
+     - 90 s
+   * - top synthesis
+     - 33 s
+   * - top ECO: patch, route, splice and check
+     - patch 14 s, route 345 s, check about 5 minutes a try
+   * - ``signoff --only frozen,equiv,structure`` on the partition
+     - 151 s

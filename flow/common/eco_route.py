@@ -373,7 +373,7 @@ def check(arguments):
     if markers:
         with open(arguments.keep_out, "a") as file:
             for _, _, (x1, y1, x2, y2, layer) in markers:
-                file.write(f"{layer} {float(x1) - 0.05:.3f} {float(y1) - 0.05:.3f} {float(x2) + 0.05:.3f} {float(y2) + 0.05:.3f}\n")
+                file.write(f"{layer} {x1} {y1} {x2} {y2}\n")
         fail(f"{len(markers)} violations at changed nets, kept out of the next try")
 
 

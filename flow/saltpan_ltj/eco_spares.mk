@@ -12,5 +12,8 @@ export ECO_SIGNAL_LAYERS = M2-M5
 export ECO_CLOCK_LAYERS = M4-M5
 export ECO_BLOCKED_LAYERS = M1 M2 M3 M4 M5 M6 M7
 export ECO_REGION_MARGIN = 20
-export ECO_ROUTE_ARGS = -droute_end_iter 64 -verbose 1
+# The router gets 20 iterations: a try on the top vehicle that still had 4
+# violations at its 11th was stopped after 21 minutes, and the next try, with
+# the checker's findings kept free, is the better use of the time.
+export ECO_ROUTE_ARGS = -droute_end_iter 20 -verbose 1
 export ECO_ROUTE_TRIES = 3
