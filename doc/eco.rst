@@ -66,7 +66,7 @@ a cluster holds (NAND2, NOR2, XOR2, OAI22 and the inverter).
 
 A net that gains a pin is routed again whole, so among the nets of the right
 values the walk takes the one with the least cost: its distance from the
-changed register, its half-perimeter, and 1 um for each pin. A net with
+changed register, its half-perimeter, and 5 um for each pin. A net with
 wires above the ECO's top layer would lose them and is taken only when no
 other will do. On the top vehicle the first choice without this cost had
 been a long M6 and M7 net of ``ctrl_ready``, which lost its upper wires and

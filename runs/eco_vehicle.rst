@@ -52,8 +52,8 @@ and were routed again in a region of 39 by 73 um.
 The first try's route was clean in the scratch session, but the checker on
 the spliced database found one corner spacing of 18 nm on M3 between the
 reset copy ``_1778_`` and a held net. The second try, with that spot kept
-free, was clean. Sign-off with ``signoff/ltj_engine_eco.toml`` on an earlier
-result of the same patch, before the check was added:
+free, was clean. Sign-off with ``signoff/ltj_engine_eco.toml`` on that
+result (``--only`` the checks below, ``-D start=`` the vehicle):
 
 .. list-table::
    :header-rows: 1
@@ -63,19 +63,21 @@ result of the same patch, before the check was added:
    * - ``frozen``
      - PASS, 11 of 11 (base layers, pins, outline; V5 to M9 held)
    * - ``equiv``
-     - PASS against the resynthesized netlist, 151 s
+     - PASS against the resynthesized netlist, 133 s
    * - ``structure``, ``placement``, ``grid``, ``electrical``, ``clocks``
      - PASS
    * - ``slack``
-     - PASS: setup +17.4 ps at SS, hold +6.5 ps at FF (release: +18.0, +6.4)
+     - PASS: setup +19.6 ps at SS, hold +6.4 ps at FF (release: +18.0, +6.4)
    * - ``routing``
-     - FAIL on that vehicle, 62 markers, of which 7 touched the ECO's nets
+     - FAIL, 3 corner spacings on M3, all between the vehicle's own tie nets and held nets; none touches a net of the ECO
 
-Most markers of that run lay between existing wires and spares that the
-first vehicle had put under them, which is why the vehicle was built again
-with the spares clear of M2 and V1. The ECO's own were the corner spacing
-above and the pins of two such spares. The checker in the stage was added
-for them.
+The three markers come from the vehicle's tie nets, which were routed by
+the same scratch route before the checker was added, and so show the same
+blind spot. The run before this one, on a vehicle whose spares lay under
+existing wires, had 62 markers, 7 of them at the ECO's nets, and its
+sign-off gave setup +17.4 ps and hold +6.5 ps. The cut and spare choice of
+this result came from ``PIN_COST`` at 1 um; at 5 um the patch may choose
+other nets.
 
 Top
 ---

@@ -12,7 +12,10 @@ import sys
 import odb
 
 WORDS = 64  # 64-bit words of random values per net
-PIN_COST = 1.0  # um of distance that one more pin on a net is worth
+# um of distance that one more pin on a net is worth. At 1 um, a copy of
+# ctrl_ready with 42 loads won over one with a single load on the top
+# vehicle, and routing it again left violations that no try cleared.
+PIN_COST = 5.0
 MASK = (1 << (64 * WORDS)) - 1
 
 
