@@ -93,6 +93,11 @@ source in the database through its buffers. It joins the scan chain of the
 nearest chained flop, ahead of it, through the hold buffer nearest to it,
 because the scan flush and the clock check count a connected spare.
 
+Cuts and spares are chosen by distance and pin count, not by slack. On the
+top vehicle a change whose cut sat on a slow enable net missed setup by
+95 ps on its own path, so a change on a tight path needs its result read
+before sign-off, and its cut or spares chosen again by hand where it misses.
+
 The edits are plain Tcl (``eco::take``, ``eco::connect``,
 ``eco::disconnect``, ``eco::keep``) in ``edits.tcl`` beside the ECO's
 results, and ``eco_patch.txt`` there lists every changed register, cut,
@@ -136,8 +141,8 @@ a held M3 wire, a corner spacing that sign-off's ``routing`` check reported
 and the router had not. The router's checker therefore runs on the spliced
 database, cut down to the region, and every violation that touches a
 changed net is kept free of new wires in the next try, up to
-``ECO_ROUTE_TRIES`` tries. The check took 2 minutes and 9.4 GB on the
-partition vehicle.
+``ECO_ROUTE_TRIES`` tries. The check took 2 to 3 minutes and 9.4 GB on the
+vehicles (``runs/eco_vehicle.rst``).
 
 Sign-off
 ~~~~~~~~

@@ -88,10 +88,38 @@ clusters 1.9 to 22.4 um from their places.
 
 The first version chose a long net of ``ctrl_ready`` with wires on M6 and
 M7 for one input. Routed again on M2 to M5, it lost 103 ps of setup on six
-endpoints, and ``frozen`` found its M6 and M7 wires gone. The cut now goes to
-the net of least distance, half-perimeter and pin count, and a net with
-wires above the ECO's top layer only when no other will do. The choice is
-then a short copy of ``ctrl_ready``.
+endpoints, and ``frozen`` found its M6 and M7 wires gone. With a cost of
+distance, half-perimeter and 1 um a pin, the choice became a copy with 42
+loads, whose route left two violations that two tries did not clear. At
+5 um a pin the choice is a copy with one load, and the second try was
+clean after the checker had found one corner spacing in the first.
+Sign-off with ``signoff/saltpan_ltj_eco.toml`` (``--only``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``frozen``
+     - PASS, 11 of 11: base layers, pins, outline, and V5 to M9 held, so the H-tree on M6 and M7 is as released
+   * - ``equiv``
+     - PASS against the resynthesized netlist, 560 s
+   * - ``structure``, ``placement``, ``electrical``, ``parasitics``
+     - PASS
+   * - ``slack``
+     - FAIL: setup -94.9 ps at SS on the changed register itself, hold +10.0 ps
+   * - ``routing``
+     - FAIL, 5 markers, all between held nets and two of the vehicle's spare flops; none touches a net of the ECO
+
+The setup miss is the scratch change's own path. Its cut is the output of a
+NAND2 in ``ctrl_ready``'s enable logic with a 258 ps slew, and the four
+spares add 290 ps on a path from ``clk`` into ``ctrl_clk``. The stage picks
+cuts and spares by distance and pin count, not by slack, so a change on a
+tight path needs its cut or its spares chosen by hand.
+
+The tap report on the ECO's top, with the partition's new views, gave a
+tap spread of 6.6 ps at SS and 6.3 ps at FF, and each tap within 0.2 ps of
+the release's.
 
 Times
 -----
@@ -111,7 +139,11 @@ On 4 threads, with other jobs on the machine:
      - 90 s
    * - top synthesis
      - 33 s
-   * - top ECO: patch, route, splice and check
-     - patch 14 s, route 345 s, check about 5 minutes a try
+   * - top ECO: patch, two tries of route, splice and check, final report, GDS
+     - 1,246 s (patch 14 s; route 342 s and about 330 s; check 164 s a try)
+   * - ``signoff --only`` on the top, eight checks
+     - 560 s
+   * - tap report, both corners
+     - 51 s
    * - ``signoff --only frozen,equiv,structure`` on the partition
      - 151 s

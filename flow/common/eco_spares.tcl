@@ -34,9 +34,10 @@ eco_helper $::env(LOG_DIR)/eco_patch.log "eco patch:" openroad -python -exit -no
   --exclude $results/excluded_spares.txt --top-layer [lindex [split $::env(ECO_SIGNAL_LAYERS) -] end]
 
 # EDITS
-# Every net that gains or loses a pin is routed again. A spare keeps
-# dont_touch once it is connected; the tool refuses to connect it while set.
-# eco_in.odb is a copy of the released final database
+# Every net that gains or loses a pin is routed again. The tool refuses to
+# connect a pin of a dont_touch cell, so a spare loses dont_touch while it is
+# connected and gets it back after. eco_in.odb is a copy of the released
+# final database.
 read_db $results/eco_in.odb
 set block [ord::get_db_block]
 namespace eval eco {
