@@ -144,17 +144,24 @@ eco-htree-report:
 # Tap spread, insertion and skew across both levels, SLVT share and hold
 # buffers, judged by the release's own checks on the ECO's files and on the
 # parasitics of its sign-off runs
+ECO_OWN = OWN_WORK=$(ECO_BUILD)/own_checks OWN_ENGINE_ODB=$(ECO_ENGINE)/final.odb OWN_TOP_ODB=$(ECO_TOP)/final.odb \
+  OWN_ENGINE_VIEWS=$(abspath $(ECO_VIEWS)) OWN_ENGINE_SIGNOFF=build/signoff/ltj_engine_eco \
+  OWN_TOP_SIGNOFF=build/signoff/saltpan_ltj_eco
+
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks OWN_WORK=$(ECO_BUILD)/own_checks OWN_ENGINE_ODB=$(ECO_ENGINE)/final.odb \
-	  OWN_TOP_ODB=$(ECO_TOP)/final.odb OWN_ENGINE_VIEWS=$(abspath $(ECO_VIEWS)) \
-	  OWN_ENGINE_SIGNOFF=build/signoff/ltj_engine_eco OWN_TOP_SIGNOFF=build/signoff/saltpan_ltj_eco
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks-engine $(ECO_OWN) || status=1; \
+	$(MAKE) --no-print-directory own-checks-top $(ECO_OWN) || status=1; \
+	exit $$status
 
 ECO_FLAT = FLAT_BUILD=$(ECO_BUILD)/flat FLAT_ENGINE_ODB=$(ECO_ENGINE)/final.odb FLAT_TOP_ODB=$(ECO_TOP)/final.odb \
   FLAT_ENGINE_SPEF=$(ECO_ENGINE)/final.spef FLAT_TOP_SPEF=$(ECO_TOP)/final.spef FLAT_CLOCK_TREE=1
 
 eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=slow $(ECO_FLAT)
-	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast $(ECO_FLAT)
+	@status=0; \
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=slow $(ECO_FLAT) || status=1; \
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=fast $(ECO_FLAT) || status=1; \
+	exit $$status
 
 # DRILL
 # Both levels' ECOs, then every check, each run even when one before it

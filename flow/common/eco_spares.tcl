@@ -30,7 +30,8 @@ puts "eco: patch from $::env(ECO_NETLIST)"
 eco_helper $::env(LOG_DIR)/eco_patch.log "eco patch:" openroad -python -exit -no_init $scripts/eco_patch.py -- \
   --odb $results/eco_in.odb --netlist $::env(ECO_NETLIST) --liberty {*}$::env(SLOW_LIB_FILES) \
   --hold {*}$::env(ECO_HOLD_PORTS) --ignore-ports {*}$::env(ECO_IGNORE_PORTS) \
-  --spare-prefix $::env(ECO_SPARE_PREFIX) --net-prefix $::env(ECO_NET_PREFIX) --work $work \
+  --spare-prefix $::env(ECO_SPARE_PREFIX) --spare-flop $::env(ECO_SPARE_FLOP) --net-prefix $::env(ECO_NET_PREFIX) \
+  --work $work \
   --exclude $results/excluded_spares.txt --top-layer [lindex [split $::env(ECO_SIGNAL_LAYERS) -] end]
 
 # EDITS
