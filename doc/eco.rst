@@ -56,7 +56,9 @@ next state.
 A register, clock-gate input, macro input or output port whose values differ
 has changed. Random values miss a change that shows only in rare cases, so
 a register whose input they leave at one value (a wide equality, for
-example) is compared by SAT as well. The fan-in cone of each changed
+example) is compared by SAT as well. A rare change beside logic that
+random values do exercise is not found, and sign-off's ``equiv`` then
+fails. The fan-in cone of each changed
 register in the new netlist is walked back until each net has a net of the
 same values, or of the opposite values, in the database. Only a tie is taken
 as a constant. Every such cut is proved by SAT in Yosys before it is used,

@@ -220,16 +220,26 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 7,122.2 partition, 5,463.7 top (final)
      - :doc:`release`
-   * - release 1.1, first run
-     - both, ``make signoff SIGNOFF_FLAGS=--release``
-     - partition signed off; top's ECO stage stopped in its routed pass
-     - +5.9 (partition, signoff)
+   * - ECO vehicle, partition
+     - ``ltj_engine``, release 1.0 with 14 spare clusters added, drill patch
+     - GDS by the metal-only ECO; sign-off of frozen, equiv, structure, timing and routing only
+     - +19.6 (signoff)
      - 0
-     - +6.8 at FF (partition)
+     - +6.4 ps at FF (signoff)
      - none
-     - 0 router violations, DRC pass (partition)
-     - 7,196.7 partition
-     - :doc:`release11`, :doc:`ltj_engine_hotspot`
+     - 3 routing markers, all at the vehicle's own tie nets
+     - 7,138.3 (final)
+     - :doc:`eco_vehicle`
+   * - ECO vehicle, top
+     - ``saltpan_ltj``, release 1.0 with 11 spare clusters added, scratch change in ``u_csr``
+     - GDS by the metal-only ECO on the new partition views; sign-off of frozen, equiv, structure, timing and routing only
+     - -94.9 (signoff), on the changed register's own path
+     - -94.9
+     - +10.0 ps at FF (signoff)
+     - none
+     - 5 routing markers, all at the vehicle's own spare flops
+     - 5,476.4 (final)
+     - :doc:`eco_vehicle`
    * - bench
      - both
      - RTL simulation
@@ -242,16 +252,6 @@ signoff come from ``signoff run`` with extracted parasitics.
      - :doc:`bench`
    * - mutants 1
      - ``saltpan_ltj``
-     - mutation check
-     -
-     -
-     -
-     -
-     -
-     -
-     - :doc:`mutants`
-   * - mutants 4
-     - both levels
      - mutation check
      -
      -

@@ -121,6 +121,62 @@ The tap report on the ECO's top, with the partition's new views, gave a
 tap spread of 6.6 ps at SS and 6.3 ps at FF, and each tap within 0.2 ps of
 the release's.
 
+Own checks and flat timing
+--------------------------
+
+``make eco-own-checks`` on the ECO's files and sign-off parasitics:
+
+- tap arrival spread 7.1 ps at SS and 6.9 ps at FF (limit 20), clk
+  insertion 459.5 ps and skew 64.5 ps across both levels, ``ctrl_clk``
+  476.2 ps and 81.2 ps with ``clk``, all as in the release;
+- SLVT 13.1% and hold buffers 7.4% in the partition;
+- FAIL on 13 spare flops of the partition and 11 of the top "reached by no
+  clock". These are the vehicle's unconnected spares, which this branch's
+  clock check still counts; the spare flop that the ECO connected is
+  clocked.
+
+``make eco-flat-timing``, with both levels' ECO netlists and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - setup WNS
+     - hold WNS
+     - result
+   * - slow, func
+     - -94.9 ps (the scratch change's register)
+     - +15.5 ps
+     - FAIL
+   * - slow, shift
+     - +4,600.1 ps
+     - +14.7 ps
+     - PASS
+   * - fast, func
+     - +316.6 ps
+     - +6.5 ps
+     - PASS
+   * - fast, shift
+     - +4,738.2 ps
+     - +6.5 ps
+     - PASS
+
+Not run on the vehicles
+-----------------------
+
+- ``make eco-drill`` as one target, and whole sign-off runs of either ECO
+  configuration: bench, coverage, mutants, gate simulation, DRC, LVS, power
+  and IR, and the checks that need them (``levels`` at the top, ``record``).
+- The top's drill patch, whose tie pairs the 1.0 layout does not have.
+- The case of a spare whose pin the router cannot reach, which the stage
+  answers by leaving that spare out of the next try: no vehicle with spares
+  clear of M2 and V1 had one.
+- The scan flush through the connected spare flop.
+
+A SAT refusal of a cut was shown once outside the stage: with a wrong net
+of the database offered first for every cut of the partition's patch, all
+three cuts failed their proofs, and the second walk found the right nets.
+
 Times
 -----
 
