@@ -142,6 +142,7 @@ everything is built; it may be a link to a larger disk.
 | `make scan-flush-engine`, `make scan-flush-top` | shifts a pattern through every scan chain in Verilator |
 | `make flat-timing FLAT_CORNER=slow` | flat timing of the top with four partitions in sta (also `fast`) |
 | `make eco-drill` | the metal-only ECO drill on the released databases, in `build/eco/drill`, with sign-off of both levels, the tap report and flat timing; never released |
+| `make eco-selftest` | the ECO patch on a small case of a kept tie pair, and a change of the ties that it must refuse |
 | `make scan-flush-selftest`, `make flat-timing-selftest` | shows that these two fail on bad cases |
 | `make scan-flush-spares-selftest` | the scan flush on a small case with spare cells, which must fail on a tied flop outside the prefix |
 | `make spare-cases` | regenerates the spare-cell cases in `tests/cases/spares/` from their script |
