@@ -161,6 +161,12 @@ Own checks and flat timing
      - +6.5 ps
      - PASS
 
+``make scan-flush-engine`` on the ECO's partition shifted all four chains
+at their measured lengths, 1,999, 1,999, 2,000 and 1,997 flops (7,995, the
+release's 7,994 and the connected spare flop), and failed only on the 13
+unconnected spare flops, which this branch's scan flush still counts as on
+no chain.
+
 Not run on the vehicles
 -----------------------
 
@@ -171,7 +177,6 @@ Not run on the vehicles
 - The case of a spare whose pin the router cannot reach, which the stage
   answers by leaving that spare out of the next try: no vehicle with spares
   clear of M2 and V1 had one.
-- The scan flush through the connected spare flop.
 
 A SAT refusal of a cut was shown once outside the stage: with a wrong net
 of the database offered first for every cut of the partition's patch, all
