@@ -74,8 +74,9 @@ xstate-selftest:
 # the live high half, and that run must fail.
 COUNTER_BUILD = build/h_counter
 COUNTER_BENCH = tests/counters/counter_hold_tb.sv
-COUNTER_SOURCES = sim/models/ICGx1_ASAP7_75t_R.v rtl/common/ltj_clock_gate.sv rtl/top/ltj_reset_sync.sv \
-  rtl/top/ltj_clkgen.sv rtl/top/ltj_dispatch.sv
+COUNTER_SOURCES = sim/models/ICGx1_ASAP7_75t_R.v sim/models/TIEHIx1_ASAP7_75t_L.v sim/models/TIELOx1_ASAP7_75t_L.v \
+  rtl/common/ltj_clock_gate.sv rtl/top/ltj_reset_sync.sv rtl/top/ltj_clkgen.sv rtl/top/ltj_dispatch.sv \
+  rtl/top/ltj_metal_revision.sv
 COUNTER_COMPILE = iverilog -g2012 -gsupported-assertions -s counter_hold_tb
 COUNTER_MUTANT = tests/cases/counters/high_not_held.sed
 
@@ -146,8 +147,8 @@ early-top: engine-place
 CI_JOBS ?= 4
 CI_MUTANT_JOBS ?= 6
 
-ci-function: mutants check-cases bench xstate xstate-selftest own-checks-selftest counter-test counter-test-mutant handoff-selftest \
-  eco-selftest
+ci-function: mutants check-cases bench xstate xstate-selftest own-checks-selftest scan-flush-spares-selftest counter-test \
+  counter-test-mutant handoff-selftest eco-selftest
 
 ci-flow: engine-place check-floorplan early
 

@@ -220,6 +220,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - 0 router violations, DRC pass
      - 7,122.2 partition, 5,463.7 top (final)
      - :doc:`release`
+   * - release 1.1, first run
+     - both, ``make signoff SIGNOFF_FLAGS=--release``
+     - partition signed off; top's ECO stage stopped in its routed pass
+     - +5.9 (partition, signoff)
+     - 0
+     - +6.8 at FF (partition)
+     - none
+     - 0 router violations, DRC pass (partition)
+     - 7,196.7 partition
+     - :doc:`release11`, :doc:`ltj_engine_hotspot`
    * - ECO vehicle, partition
      - ``ltj_engine``, release 1.0 with 14 spare clusters added, drill patch
      - GDS by the metal-only ECO; sign-off of frozen, equiv, structure, timing and routing only
@@ -252,6 +262,16 @@ signoff come from ``signoff run`` with extracted parasitics.
      - :doc:`bench`
    * - mutants 1
      - ``saltpan_ltj``
+     - mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants`
+   * - mutants 4
+     - both levels
      - mutation check
      -
      -
