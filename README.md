@@ -94,9 +94,13 @@ Open for release 1.1:
 - The ECO stage's routed pass, which has not yet finished a run at the top.
 - The metal-only ECO flow and its drill (`make eco-drill`, `doc/eco.rst`):
   written, and run so far on test vehicles made from release 1.0's layouts
-  with spares put in place of fill ([record](runs/eco_vehicle.rst)). The
-  drill has not run on a release 1.1 database, so neither level has an ECO
-  sign-off yet.
+  with spares put in place of fill ([record](runs/eco_vehicle.rst)). On the
+  partition's drill change, `frozen`, `equiv`, `structure` and `slack`
+  passed; `routing` found markers only at the vehicle's own spare cells. The
+  top vehicle took a scratch change, whose own path missed setup by
+  94.9 ps, since cuts and spares are not yet chosen by slack. The drill has
+  not run on a release 1.1 database, and the top's tie move has run only on
+  a small case, so neither level has an ECO sign-off yet.
 - The release 1.1 run and its figures; the build-time aim of under 4 hours.
 
 RTL is frozen (the specification, section RTL freeze). Two changes have
