@@ -367,7 +367,7 @@ follows. The core acts on control requests only at ``ctrl_clk`` edges.
      - ``BAD_TILE`` keeps the first one in the order in which the staging buffers drain, which need not be the order of tile indices; ``bad_tile`` and ``IRQ_STATUS.bad_tile`` are set for each
    * - a counter increment and the clear at a start
      - the clear wins
-   * - a core reset and the end of a job
+   * - a core reset (``rst_n`` alone) and the end of a job
      - exactly one of ``core_reset`` (the job was still busy when the reset reached the core) and ``done`` or ``aborted`` (it had ended), in ``STATUS`` and in ``IRQ_STATUS``
 
 ``irq`` is registered. It follows ``IRQ_STATUS`` at the same ``ctrl_clk``
@@ -414,7 +414,8 @@ and ``start_pending`` of ``STATUS`` and every bit of ``IRQ_STATUS``, and
 keeps ``BAD_TILE``. A start still pending is dropped. The event of a job
 that ends while ``ctrl_rst_n`` is low is shown after it.
 
-With both resets low together, whether ``core_reset`` is set afterwards is
+With both resets low together, or ``rst_n`` low before the control registers
+leave reset after ``ctrl_rst_n``, whether ``core_reset`` is set afterwards is
 free, and so is whether an event not yet shown in ``STATUS`` is kept.
 
 After scan shift both resets must be applied before functional use.

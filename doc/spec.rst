@@ -205,9 +205,8 @@ A context has at most one probe in flight, so its probes are at least four
 cycles apart. The arbiter of each lane is round-robin over the contexts that
 have a probe ready for it.
 
-The bound of 4 cycles from one probe of a context to its next covers the
-probes inside a seek. The other intervals are longer. For one context alone
-on its lanes:
+For one context alone on its lanes, the intervals from one probe of the
+context to its next probe in the same work unit are:
 
 .. list-table::
    :header-rows: 1
@@ -218,12 +217,22 @@ on its lanes:
    * - a probe of a seek
      - the next probe of the same seek
      - 4
-   * - the end of a seek
-     - the first probe of the next cursor's seek
-     - 4 once every cursor of the level has been examined; 8 in the first round after a level of three or more cursors opens
-   * - open reads, a compare that needs no seek, an emit, a push or a pop
-     - the next probe
-     - 8 to 23
+   * - the end of a seek, or an open read
+     - the next probe, with no other step between
+     - 4; 8 for a cursor's first seek in the first round after a level of three or more cursors opens
+   * - a probe
+     - the next probe, across compares that need no seek, an emit, a push or pops
+     - at most 42
+
+Between two probes of a work unit a context passes at most three compares
+that need no seek, one emit or one push (whose level then opens empty), and
+three pops. The longest interval is 42 cycles: with ``PROGRAM``
+``0x0E4FFFF3`` (four levels, every lane in every mask) and the same trie in
+all four lanes, a root range of two or more nodes with distinct keys and
+below it chains in which every node of levels 0 to 2 has exactly one child,
+the last open read of level 3 is followed by three compares that need no
+seek, the emit and three pops, and the first probe of level 0's advance
+comes 42 cycles after that open read.
 
 Contexts and stack
 ~~~~~~~~~~~~~~~~~~
@@ -355,8 +364,9 @@ Metal revision
 A released block must be able to take a late fix in its metal layers alone,
 and software must then be able to tell the changed part from its base. The
 read-only ``REVISION`` register therefore holds the block ID, the RTL
-revision (1.1) and an 8-bit metal revision, which only a change of metal
-moves. Release 1.1 reads metal revision 0.
+revision and an 8-bit metal revision, which only a change of metal moves.
+Release 1.2 has RTL revision 1.2 (0x12) and metal revision 0, so
+``REVISION`` reads 0x4C541200 (interface note, section Control registers).
 
 Each metal-revision bit comes from its own pair of tie cells in
 ``ltj_metal_revision``: a ``TIEHIx1_ASAP7_75t_L`` and a

@@ -49,7 +49,7 @@ module ltj_csr (
   // Contexts per engine, as set by the default of ltj_engine
   localparam logic [7:0] CONTEXTS = 8'd8;
 
-  // Block ID and RTL revision 1.1 in REVISION
+  // Block ID and RTL revision 1.2 in REVISION
   localparam logic [15:0] BLOCK_ID     = 16'h4C54;
   localparam logic [7:0]  RTL_REVISION = 8'h12;
 
