@@ -46,6 +46,15 @@ TRIANGLE_SKIP = model.Query(("a", "b", "c"), (
     model.Atom("T", ("b", "c"), (2,)),
 ))
 
+# All four lanes meet at level 0 and three at level 1, so after a level opens some cursors are
+# checked against the maximum before any seek
+FOUR_WAY = model.Query(("a", "b", "c", "d"), (
+    model.Atom("R", ("a", "b"), (0,)),
+    model.Atom("S", ("a", "b", "c"), (1,)),
+    model.Atom("T", ("a", "c", "d"), (2,)),
+    model.Atom("U", ("a", "b", "d"), (3,)),
+))
+
 EMPTY_RANGE = (0, 0)
 OVERFLOW_RANGE = (0xF0, 0x20)     # start + count is 272, past the tile
 
@@ -61,6 +70,7 @@ class Case:
     dangling: dict = dataclasses.field(default_factory=dict)   # tile to {atom: nodes}
     keys: set = dataclasses.field(default_factory=set)          # keys that some tuple must hold
     empty_opens: set = dataclasses.field(default_factory=set)   # (tile, level) opened with an empty range
+    open_meets: set = dataclasses.field(default_factory=set)    # levels where a third or later cursor meets M unsought
     unitless: set = dataclasses.field(default_factory=set)      # tiles with an empty leader root
     targets: dict = dataclasses.field(default_factory=dict)     # figure to (low, high)
     parts: list = None                                          # relations of each tile, where a slice alone does not give them
@@ -272,6 +282,37 @@ def fourlevel_case():
               for community in range(communities)]
     slices = pack(FOUR_CYCLE, relations, groups)
     return Case("fourlevel", FOUR_CYCLE, relations, slices, split=2, keys={model.KEY_MASK})
+
+
+def fourway_case():
+    # Rows of a set of 4-tuples in every relation, and more rows of each relation alone. Each
+    # relation has first keys of its own, and the small domains of b, c and d make a key that a
+    # cursor reads at an open often equal or pass the level's maximum.
+    rng = random.Random("fourway")
+    keys = vertex_keys(random.Random("fourway keys"), 160)
+    a_keys = keys[:95] + [keys[-1]]
+    b_keys = keys[96:108]
+    c_keys = keys[108:120]
+    d_keys = keys[120:132]
+    relations = {"R": set(), "S": set(), "T": set(), "U": set()}
+    for a in a_keys:
+        if rng.random() < 0.75 or a == model.KEY_MASK:
+            for _ in range(rng.randint(1, 4)):
+                b, c, d = rng.choice(b_keys), rng.choice(c_keys), rng.choice(d_keys)
+                relations["R"].add((a, b))
+                relations["S"].add((a, b, c))
+                relations["T"].add((a, c, d))
+                relations["U"].add((a, b, d))
+        for name in relations:
+            if rng.random() < 0.6:
+                continue
+            for _ in range(rng.randint(1, 3)):
+                b, c, d = rng.choice(b_keys), rng.choice(c_keys), rng.choice(d_keys)
+                relations[name].add({"R": (a, b), "S": (a, b, c), "T": (a, c, d), "U": (a, b, d)}[name])
+    groups = [a_keys[first:first + 4] for first in range(0, len(a_keys), 4)]
+    slices = pack(FOUR_WAY, relations, groups)
+    return Case("fourway", FOUR_WAY, relations, slices, split=1, keys={model.KEY_MASK}, open_meets={0, 1},
+                targets={"tiles": (2, None), "tuples": (150, None)})
 
 
 def crossed_case():
@@ -640,6 +681,9 @@ def expect(case, result):
     for tile, level in case.empty_opens:
         if not result.tiles[tile].empty_opens[level]:
             raise AssertionError(f"{case.name}: tile {tile} never opens level {level} on an empty range")
+    for level in case.open_meets:
+        if not any(tile.open_meets[level] for tile in result.tiles):
+            raise AssertionError(f"{case.name}: no cursor after the second meets the maximum unsought at level {level}")
     for tile in case.unitless:
         if result.tiles[tile].units:
             raise AssertionError(f"{case.name}: tile {tile} has units")
@@ -694,7 +738,7 @@ def write_case(directory, case, tiles, program, result):
     (directory / f"{case.name}.tuples.hex").write_text("\n".join(lines) + "\n")
 
 
-CASES = (workload_case, single_case, ring_case, fourlevel_case, small_case, empty_case, crossed_case, tail_case,
+CASES = (workload_case, single_case, ring_case, fourlevel_case, fourway_case, small_case, empty_case, crossed_case, tail_case,
          narrow_case, wide_case, whole_case, ring_wait_case, narrow_swapped_case, skip_case, ring_order_case)
 
 

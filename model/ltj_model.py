@@ -172,6 +172,7 @@ class Context:
         self.probes = [0] * LANES
         self.tuples = []
         self.empty_opens = collections.Counter()   # levels found empty when opened
+        self.open_meets = collections.Counter()    # by level: cursors after the second that meet M unsought
 
     def probe(self, lane, index):
         physical = self.program.physical(lane, self.odd)
@@ -249,11 +250,16 @@ class Context:
                 maximum = cursors[members[0]].key
                 agreed = 1
                 pointer = 1 % k
+                unchecked = set(range(2, k))
                 state = "search"
 
             if state == "search":
                 while agreed < k:
                     cursor = cursors[members[pointer]]
+                    if pointer in unchecked:
+                        unchecked.discard(pointer)
+                        if cursor.key >= maximum:
+                            self.open_meets[level] += 1
                     if cursor.key < maximum and not self.seek(cursor, maximum, strict=False):
                         break
                     if cursor.key == maximum:
@@ -290,6 +296,7 @@ class Context:
                 if level == 0:
                     return
                 saved, pointer = stack.pop()
+                unchecked = set()
                 cursors = saved
                 level -= 1
                 members = program.members(level)
@@ -314,6 +321,7 @@ class TileResult:
     lane_probes: list     # by program lane, as even contexts use them
     units: int
     empty_opens: collections.Counter
+    open_meets: collections.Counter
 
 
 def run_tile(words, program, split, check_substitution=True):
@@ -321,6 +329,7 @@ def run_tile(words, program, split, check_substitution=True):
     tuples = []
     lane_probes = [0] * LANES
     empty_opens = collections.Counter()
+    open_meets = collections.Counter()
     units = work_units(lanes, program, split)
     for start, count in units:
         even = Context(lanes, program, odd=False)
@@ -335,8 +344,9 @@ def run_tile(words, program, split, check_substitution=True):
             assert odd.probes == moved, "substitution changed the probes"
         tuples.extend(even.tuples)
         empty_opens.update(even.empty_opens)
+        open_meets.update(even.open_meets)
         lane_probes = [total + add for total, add in zip(lane_probes, even.probes)]
-    return TileResult(tuples, sum(lane_probes), lane_probes, len(units), empty_opens)
+    return TileResult(tuples, sum(lane_probes), lane_probes, len(units), empty_opens, open_meets)
 
 
 @dataclasses.dataclass

@@ -125,6 +125,25 @@ class TriangleByHandTest(unittest.TestCase):
         self.assertEqual((result.probes, result.units, result.lane_probes), (7, 1, [3, 2, 2, 0]))
 
 
+class FourWayByHandTest(unittest.TestCase):
+    """R = {(1,2)}, S = {(1,2,3)}, T = {(1,3,4)}, U = {(1,2,4)}, one tuple.
+
+    Every open reads the key that the level matches, so the third and fourth
+    cursors of level 0 and the third of level 1 meet the maximum with no seek.
+    Levels 2 and 3 have two cursors each.
+    """
+
+    def test_open_meets(self):
+        relations = {"R": {(1, 2)}, "S": {(1, 2, 3)}, "T": {(1, 3, 4)}, "U": {(1, 2, 4)}}
+        builder = model.TileBuilder(gen_cases.FOUR_WAY, relations, "none")
+        words = model.build_tile(gen_cases.FOUR_WAY, builder.parts([1]))
+        result = model.run_tile(words, gen_cases.FOUR_WAY.program(), 1)
+        self.assertEqual(gen_cases.FOUR_WAY.program().encode(), 0x0E4C6BF3)
+        self.assertEqual(result.tuples, [1 | 2 << 32 | 3 << 64 | 4 << 96])
+        self.assertEqual(result.lane_probes, [2, 3, 3, 3])
+        self.assertEqual(dict(result.open_meets), {0: 2, 1: 1})
+
+
 class RandomJoinTest(unittest.TestCase):
     """Small random jobs against the brute-force join."""
 
@@ -138,12 +157,12 @@ class RandomJoinTest(unittest.TestCase):
     def test_random_jobs(self):
         rng = random.Random(7)
         for trial in range(300):
-            query = gen_cases.TRIANGLE if trial % 2 else gen_cases.FOUR_CYCLE
+            query = (gen_cases.TRIANGLE, gen_cases.FOUR_CYCLE, gen_cases.FOUR_WAY)[trial % 3]
             values = sorted(rng.sample(range(model.KEY_MASK + 1), rng.randrange(2, 12)))
             if trial % 5 == 0:
                 values[-1] = model.KEY_MASK
             relations = self.random_relations(rng, query, values)
-            if query is gen_cases.TRIANGLE and trial % 3 == 0:
+            if query is gen_cases.TRIANGLE and trial % 2 == 0:
                 relations["T"] = relations["R"] = relations["S"]
             builder = model.TileBuilder(query, relations, rng.choice(["none", "once", "fixpoint"]))
             keys = builder.first_keys()
@@ -197,6 +216,12 @@ class CheckFailsTest(unittest.TestCase):
                 gen_cases.build(case)
         finally:
             model.Context.seek = original
+
+    def test_missed_open_meet_is_caught(self):
+        case = gen_cases.fourway_case()
+        case.open_meets = {2}
+        with self.assertRaises(AssertionError):
+            gen_cases.build(case)
 
     def test_missed_target_is_caught(self):
         case = gen_cases.small_case()

@@ -173,6 +173,39 @@ start one too high, which every other run passes. ``ring_order`` and the
 partition's ``held`` run each catch a mutant of ``signoff``'s draw
 (:doc:`mutants`, run 5).
 
+Levels of three and four cursors
+--------------------------------
+
+Every earlier case had two cursors at each level. After a level opens, the
+third and later cursors are first compared with the maximum in place, and
+only a cursor below it seeks, so no run reached that compare. The
+``fourlevel`` run now ends with the case ``fourway``:
+
+- ``PROGRAM`` 0x0E4C6BF3, four levels, with all four lanes at level 0,
+  lanes 0, 1 and 3 at level 1 and two lanes at levels 2 and 3.
+- ``R(a,b)``, ``S(a,b,c)``, ``T(a,c,d)`` and ``U(a,b,d)`` hold the rows of
+  a set of 4-tuples and rows of their own, over domains of 12 keys for
+  ``b``, ``c`` and ``d``.
+- 2 tiles, 66 units at ``SPLIT`` 1, 167 tuples and 3,150 probes.
+
+The model counts the cursors that meet the maximum at that first compare (4
+at level 0 and 55 at level 1), and ``model/gen_cases.py`` stops if level 0
+or level 1 has none.
+
+On a copy of the RTL whose ``ltj_sched`` marks a level's cursors as all
+checked when the level opens (line 637, ``steady_next`` set to 1 instead of
+0), each of those cursors seeks from ``pos + 1`` and passes over its own
+node. The run then fails, and the other eleven pass::
+
+  BENCH FAIL at 21013.75 ns: PROBES add up to 2784, the model counts 3150
+
+With the RTL as it is, ``signoff run --only lock,design,bench`` at the top
+passed 15 of 15 items, with 32.1 s of run time. The ``fourlevel`` run took
+1.2 s, and its new job 2,541 cycles. The copy was built outside ``rtl/``.
+The first-round interval of 8 cycles in the specification's probe loop is
+not checked. A cursor below the maximum takes the same probes whether or
+not the compare comes first, so only its cycles differ.
+
 REVISION
 --------
 

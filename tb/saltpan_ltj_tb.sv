@@ -1291,12 +1291,15 @@ module saltpan_ltj_tb;
   // Four levels twice: the cycle in its own lane order, then with the lanes crossed, so that
   // a lane returns after two levels and another lane joins at level 1 on its whole root range.
   // Then three levels with lane 0 skipping level 1, whose one-node child ranges are opened from
-  // restored stack rows.
+  // restored stack rows. Last, four levels whose first two have four and three cursors, so that
+  // the third and fourth cursors of a level just opened often meet its maximum with no seek.
   task automatic test_fourlevel();
     test_case("fourlevel");
     setup_case("crossed");
     run_job(600000);
     setup_case("skip");
+    run_job(200000);
+    setup_case("fourway");
     run_job(200000);
   endtask
 

@@ -83,6 +83,11 @@ last pass: 13 steps, all PASS).
 - The specification and the interface note close 13 gaps (lane
   substitution, empty masks, unlisted bits, reset outcomes, probe
   intervals, the throughput run's conditions and others).
+- After release 1.2, the top's bench gained the case `fourway` in its
+  `fourlevel` run, the first with levels of four and three cursors
+  ([bench record](runs/bench.rst), section Levels of three and four
+  cursors). The RTL did not change, and the figures above come from the
+  release's bench.
 
 Open:
 
